@@ -1,0 +1,210 @@
+.. ============================================================================
+.. interface.rst : ports, registers and transfer rules of Ebro-GDM
+.. ============================================================================
+
+========================
+Ebro-GDM interface
+========================
+
+1. Top-level ports
+==================
+
+The ports of ``ebro_gdm`` are listed in the following table. All
+interfaces but the register port are timed by ``clk``.
+
+=====================  =====  ======  ====================================
+Port                   Dir    Width   Description
+=====================  =====  ======  ====================================
+``clk``                in     1       core clock, 115.2 MHz
+``rst_n``              in     1       core reset, asynchronous, active low
+``reg_clk``            in     1       register clock, 25 MHz
+``reg_rst_n``          in     1       register reset, asynchronous, low
+``sK_axis_tdata``      in     32      bin of core K (I 15:0, Q 31:16)
+``sK_axis_tvalid``     in     1       bin valid, core K
+``sK_axis_tlast``      in     1       last bin of a sweep (bin 2,047)
+``m_axis_tdata``       out    64      frame word
+``m_axis_tvalid``      out    1       frame word valid
+``m_axis_tlast``       out    1       last word of a frame (word 255)
+``m_axis_tready``      in     1       sink ready
+``reg_req``            in     1       register request
+``reg_we``             in     1       write (1) or read (0)
+``reg_addr``           in     8       register number
+``reg_wdata``          in     32      write data
+``reg_ack``            out    1       acknowledge
+``reg_rdata``          out    32      read data, valid while ``reg_ack``
+``test_mode``          in     1       scan test mode
+``scan_en``            in     1       scan shift enable
+``scan_in``            in     11      scan chain inputs
+``scan_out``           out    11      scan chain outputs
+``mbist_mode``         in     1       run memory BIST after reset release
+``mbist_done``         out    1       BIST finished
+``mbist_fail``         out    1       BIST found a fault
+=====================  =====  ======  ====================================
+
+K is 0 to 3. The bin inputs have no TREADY: a bin is taken in every cycle
+in which TVALID is high.
+
+2. Partition ports
+==================
+
+The ports of ``gdm_core`` are listed in the following table. Every input is
+registered at the partition edge and every output comes from a register.
+
+=====================  =====  ======  ====================================
+Port                   Dir    Width   Description
+=====================  =====  ======  ====================================
+``clk``                in     1       core clock
+``rst_n``              in     1       synchronized core reset
+``test_mode``          in     1       scan test mode
+``scan_en``            in     1       scan shift enable
+``scan_in``            in     2       scan chain inputs
+``scan_out``           out    2       scan chain outputs
+``bin_valid``          in     1       bin valid
+``bin_data``           in     32      bin (I 15:0, Q 31:16)
+``bin_index``          in     11      bin number in the sweep, 0 to 2,047
+``bin_tag``            in     8       sweep tag
+``bin_abort``          in     1       with ``bin_valid``: the sweep is
+                                      damaged, drop the gate of this bin
+``res_valid``          out    1       result valid, one cycle
+``res_grating``        out    7       grating index
+``res_tag``            out    8       sweep tag
+``res_phase``          out    32      tracked phase
+``res_slope``          out    20      slope
+``res_seed``           out    1       the result seeded the history
+``cfg_enable``         in     1       core enable (level)
+``cfg_ref_loaded``     out    1       the reference is marked loaded
+``cfg_req``            in     1       configuration request (level)
+``cfg_we``             in     1       write (1) or read (0)
+``cfg_addr``           in     13      address in the core's window
+``cfg_wdata``          in     32      write data
+``cfg_ack``            out    1       acknowledge (level)
+``cfg_rdata``          out    32      read data, valid while ``cfg_ack``
+``mbist_start``        in     1       start the BIST engine (one cycle)
+``mbist_short``        in     1       short setting, taken with the start
+``mbist_busy``         out    1       the engine owns the macros
+``mbist_done``         out    1       the last run has ended
+``mbist_fail``         out    3       fault found, per macro: ref0, ref1,
+                                      hist
+=====================  =====  ======  ====================================
+
+The configuration port uses a four-phase handshake. The requester raises
+``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` stable, the
+partition raises ``cfg_ack`` when the access is done, the requester drops
+``cfg_req``, and the partition drops ``cfg_ack``. After ``rst_n`` the
+partition takes a request only once it has seen ``cfg_req`` low.
+
+The core window (``cfg_addr``) is mapped as in the following table.
+
+=================  =====  ==================================================
+Address            Acc    Content
+=================  =====  ==================================================
+0x0000 to 0x07FF   RW     reference of bin n = address (I 15:0, Q 31:16)
+0x0800 to 0x09FF   RW     history: grating = address bits 8:2, word = bit 1,
+                          half = bit 0 (0 is bits 31:0)
+0x1000             RW     CORE_CTRL: bit 0 reference loaded (write 1 marks
+                          it loaded, 0 marks it not loaded)
+0x1001             RO     CORE_STATUS: bit 0 reference loaded, bit 1
+                          enabled, bits 15:8 seeded gratings / 2 (count of
+                          set history-valid flags, bits 7:1)
+other              RO     reads 0, writes are ignored and acknowledged
+=================  =====  ==================================================
+
+A write of history word 0 of a grating also sets its history-valid flag.
+
+3. Input framing and sweep tags
+===============================
+
+Each bin port counts the bins of its stream. A core is either in step
+(forwarding bins with their index and tag) or waiting for a sweep
+boundary.
+
+* After ``rst_n``, and whenever its core is disabled or its enable is set,
+  a core waits. It discards bins until it receives a bin with TLAST, and
+  joins with the next bin.
+* A core that joins takes the sweep tag of the lowest-numbered core in
+  step, plus one if that core's bin count is 1,024 or more (it has not yet
+  passed the boundary). With no core in step it takes the last tag issued
+  plus one. Cores that join in the same cycle take the same tag.
+* TLAST on a bin other than bin 2,047 (early TLAST), or bin 2,047 without
+  TLAST (missing TLAST), is a framing error. The bin is forwarded with
+  ``bin_abort``, the core's error bit is set (register FRAMING) and the core
+  waits for the next TLAST. Only the damaged sweep, and for a missing TLAST
+  the one after it, is lost.
+* The four streams may be skewed by up to 32 cycles against each other.
+
+The result FIFOs of the alignment hold four results per core. A group of
+four heads with equal tag and grating is passed on. Otherwise the head that
+is oldest (by tag, then grating) is dropped.
+
+4. Registers
+============
+
+Registers are 32 bits wide and addressed by number (``reg_addr``). The
+register map is given in the following table. Unused bits read 0.
+
+=======  ============  ====  ================================================
+Number   Name          Acc   Content
+=======  ============  ====  ================================================
+0x00     ID            RO    0x4744_4D01
+0x01     CTRL          RW    bits 3:0 core enable (a 1 is refused for a core
+                             whose reference is not loaded, and the bit is
+                             cleared when the reference is marked not
+                             loaded); bit 8 BIST start (write 1, reads 0);
+                             bit 9 BIST short setting
+0x02     STATUS        RO    bits 3:0 reference loaded; bits 7:4 core in
+                             step; bit 8 BIST busy; bit 9 BIST done; bit 10
+                             BIST fail; bit 11 BIST start refused (cleared by
+                             the next accepted start); bit 12 drained
+0x03     BIST_FAIL     RO    bits 13:0 fault per macro: 3k to 3k+2 are ref0,
+                             ref1 and hist of core k, 12 and 13 the frames
+0x04     FRAMING       W1C   bits 3:0 early TLAST, bits 7:4 missing TLAST,
+                             per core, sticky
+0x05     FRAMES        RO    frames sent, modulo 2^32
+0x06     DROPS         RO    frames dropped (incomplete or overrun)
+0x08     CORE_ADDR     RW    bits 14:13 core, bits 12:0 address in its window;
+                             increments after every CORE_DATA access
+0x09     CORE_DATA     RW    reads or writes the core location at CORE_ADDR;
+                             the acknowledge waits for the partition
+other                  RO    reads 0, writes are ignored
+=======  ============  ====  ================================================
+
+5. Register port
+================
+
+The register port uses a four-phase handshake on ``reg_clk``: the host
+raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable,
+``reg_ack`` rises when the access is done (``reg_rdata`` is valid while it
+is high), the host drops ``reg_req`` and ``reg_ack`` falls. The host raises
+the next request only after ``reg_ack`` has fallen.
+
+6. Resets
+=========
+
+Both resets are asserted asynchronously and released through a
+synchronizer. The minimum assertion of either reset is 80 ns (two
+``reg_clk`` periods, nine ``clk`` periods).
+
+* ``rst_n`` alone clears the ``clk`` domain: framing, partitions, result
+  FIFOs, frame buffer, stream output (``m_axis_tvalid`` low), register file
+  (enables off, reference marked not loaded, history-valid flags clear).
+  A register request outstanding when ``rst_n`` is asserted is ended with
+  ``reg_ack`` and ``reg_rdata`` 0, and a write may or may not have been
+  done. A request made while the ``clk`` domain is in reset waits until it
+  is released.
+* ``reg_rst_n`` alone clears the ``reg_clk`` side of the register port.
+  ``reg_ack`` falls, an outstanding request is cancelled in the ``clk``
+  domain (a request held back by BIST is never carried out) and its reply
+  is discarded. New requests wait until the ``clk`` side is idle.
+* Both together clear everything.
+
+7. Memory BIST
+==============
+
+BIST starts from ``mbist_mode`` (held high through a reset release: one
+full run) or from CTRL bit 8. A register start is accepted only when every
+core is disabled and the design has drained (no bin taken for 64 cycles,
+alignment and frame buffer empty, no frame being sent). Otherwise STATUS
+bit 11 is set. During BIST, CORE_DATA accesses wait until BIST ends;
+other registers are served. The engines run one after another (core 0 to
+3, then the frame buffers), one macro at a time. The end of BIST clears the
+history-valid flags and marks every reference as not loaded.
