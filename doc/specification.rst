@@ -18,6 +18,11 @@ input streams, aligns the four results of each grating, removes the center
 core's common mode, projects the three outer cores onto two bend axes and
 streams double-buffered frames out.
 
+The design is implemented in IHP SG13G2 with the kit's single-port SRAMs.
+Setup is closed at the slow corner (1.08 V, 125 C) with 5% OCV, and hold at
+the slow and the fast corner. Supply current density at a 125 C junction
+over a 15-year life is signed off beside static IR drop.
+
 The main figures are given in the following table.
 
 =============================  ================================================
@@ -31,8 +36,103 @@ Throughput                     one bin per core per cycle, one frame every
                                2,048 cycles
 Partition                      about 17,000 cells and 3 SRAMs, four instances
 Top level                      about 12,000 cells of its own and 2 SRAMs
+Total                          about 80,000 placed cells and 14 SRAMs
 Sizing parameter               ``CORDIC_ITERATIONS``, 10 to 14, planned 12
 =============================  ================================================
+
+Cell counts are estimates. ``CORDIC_ITERATIONS`` moves the size most and
+leaves the throughput unchanged.
+
+1.1 Levels and placement
+------------------------
+
+The design has two levels. Their module names, ``gdm_core`` and
+``ebro_gdm``, are also the names of their sign-off configurations. The four
+partitions are placed as given in the following table.
+
+============  ===================  ========  ===========
+Instance      Fiber core           Quadrant  Orientation
+============  ===================  ========  ===========
+``u_core0``   center               SW        MX
+``u_core1``   outer, 0 degrees     NW        R0
+``u_core2``   outer, 120 degrees   NE        MY
+``u_core3``   outer, 240 degrees   SE        R180
+============  ===================  ========  ===========
+
+The partitions form a 2x2 array around a central spine, which holds the top
+level's logic and its two SRAMs. Bins enter on the west edge, the output
+stream leaves on the east edge, and the register port and test pins are on
+the south edge. The clock enters at the southwest corner. The outline, the
+regions, and the macro and pin placement are given in *Ebro-GDM floorplan*.
+
+1.2 Partition units
+-------------------
+
+The partition contains the units of the following table, in data-flow
+order.
+
+====================  ===========================================================
+Unit                  Function
+====================  ===========================================================
+``gdm_bin_in``        input register, gate and grating from the forwarded bin
+                      index, drop of an aborted gate
+``gdm_ref_store``     two 512x64 reference SRAMs, one word (two bins) read in
+                      every second cycle, configuration accesses in the free
+                      cycles
+``gdm_cmul``          bin times the conjugate of its reference, 16x16 bits,
+                      three stages
+``gdm_cordic``        vectoring CORDIC, phase in fractions of a turn, two
+                      iterations per stage
+``gdm_unwrap_fit``    unwrap across the gate (one-cycle loop), least-squares
+                      sums, slope and intercept at the end of the gate
+``gdm_tracker``       history in the 256x64 SRAM, unwrap of each grating across
+                      sweeps, history-valid flags
+``gdm_core_regs``     partition registers and the configuration port
+``gdm_mbist``         BIST engine for the partition's three SRAMs
+====================  ===========================================================
+
+1.3 Top-level units
+-------------------
+
+The top level contains the units of the following table.
+
+=========================  ======================================================
+Unit                       Function
+=========================  ======================================================
+``gdm_bin_port`` (x4)      bin input registers at the west edge, sweep framing
+                           and tags, forwarding to the partitions
+``gdm_align``              result FIFOs, one per core, that align the four
+                           results of each grating
+``gdm_bend``               common-mode removal and projection onto the two bend
+                           axes
+``gdm_frame_buffer``       double-buffered frames in two 256x64 SRAMs, frame
+                           commit or drop
+``gdm_stream_out``         64-bit AXI4-Stream master with TREADY, skid buffer
+                           after the SRAM read
+``gdm_reg_port``           request and acknowledge crossing between ``reg_clk``
+                           and ``clk``
+``gdm_regs``               register file in the ``clk`` domain, reference and
+                           history access to the partitions
+``gdm_test_ctrl``          test mode decode, BIST sequencing and status
+``gdm_mbist``              BIST engine for the two frame SRAMs
+=========================  ======================================================
+
+1.4 Leaf wrappers
+-----------------
+
+Cells and macros are instantiated only behind the wrappers of the following
+table. Every RTL file holds one module.
+
+=======================  ======================================================
+Wrapper                  Contents
+=======================  ======================================================
+``gdm_clock_gate``       sg13g2_slgcp_1, test enable from ``scan_en``
+``gdm_sync``             two-flop level synchronizer
+``gdm_reset_sync``       reset synchronizer, asynchronous assertion, release
+                         on the second edge, bypassed in test mode
+``gdm_sram_512x64``      RM_IHPSG13_1P_512x64_c2_bm_bist
+``gdm_sram_256x64``      RM_IHPSG13_1P_256x64_c2_bm_bist
+=======================  ======================================================
 
 2. Number formats
 =================
@@ -173,3 +273,631 @@ Word      Bits      Content
 
 A frame is sent only when all 128 gratings of its tag arrived from all four
 cores.
+
+4. Pipeline and latency
+=======================
+
+4.1 Pipeline
+------------
+
+The pipeline advances on every clock cycle and carries a valid bit with
+each stage. It never stalls, so a gap in TVALID delays no result that is
+already inside it. The reference word of a bin is addressed from the
+registered index of a bin that has been seen, never predicted from a
+counter, so a restart of the bin count (framing error, reset release in
+mid-sweep) cannot fetch a wrong word.
+
+The wrapped phase difference is formed in the stage before the unwrap, so
+that the one-cycle loop holds a single 21-bit adder. The least-squares sums
+are accumulators of the same kind, and the fit needs constant multipliers
+only (section 3.4).
+
+The tracker reads the two history words of a grating a fixed number of
+cycles before the grating's fit result arrives, and writes both back in the
+cycle in which the new values are ready. Its read and write-back cycles
+follow each result at any iteration count and any TVALID pattern.
+
+4.2 Latency
+-----------
+
+Let T1 be the edge at which the top level's input register samples a bin at
+the ``sK_axis`` ports. The top's forwarding register samples the bin at
+T1+1 and drives the partition's ``bin_*`` inputs, and the partition's input
+register samples it at P0 = T1+2. The stages from T1 to the history write of
+a gate's last bin are listed in the following table, with the edge at which
+each step's last register samples at 12 iterations. N is
+``CORDIC_ITERATIONS``.
+
+==========================================  ==================  ==========
+Step                                        Stages              Last edge
+==========================================  ==================  ==========
+top input register                          1                   T1
+top forwarding register                     1                   T1+1
+partition input register                    1                   P0
+reference word read and capture             2                   P0+2
+conjugate multiply                          3                   P0+5
+CORDIC quadrant step and iterations         1 + N/2 (rounded    P0+12
+                                            up)
+wrapped difference and unwrap               2                   P0+14
+last least-squares accumulation             1                   P0+15
+slope and intercept                         3                   P0+18
+tracker unwrap and history write            3                   P0+21
+==========================================  ==================  ==========
+
+The history of a grating must be written at most 28 cycles after T1 of its
+gate's last bin, which is P0+26 inside the partition. The partition holds
+an RTL assertion of the P0+26 bound. The write edge and the margin at the
+ends of the accepted range are given in the following table.
+
+==============  ===============  ===============  ======================
+Iterations N    CORDIC stages    History write    Margin to P0+26
+==============  ===============  ===============  ======================
+10              6                P0+20 (T1+22)    6 cycles
+12              7                P0+21 (T1+23)    5 cycles
+14              8                P0+22 (T1+24)    4 cycles
+==============  ===============  ===============  ======================
+
+Results leave the partition from registers. The top level has no latency
+bound on results.
+
+5. Memories
+===========
+
+5.1 Macros
+----------
+
+All 14 memories are the kit's single-port macros with a BIST port. They are
+listed in the following table.
+
+=======================  ===============================  ===============  ==========================================
+Instance                 Macro                            Size (um)        Use
+=======================  ===============================  ===============  ==========================================
+``u_coreK/u_ref0``       RM_IHPSG13_1P_512x64_c2_bm_bist  784.48 x 191.34  reference of bins 0 to 1023, two bins a
+                                                                           word
+``u_coreK/u_ref1``       RM_IHPSG13_1P_512x64_c2_bm_bist  784.48 x 191.34  reference of bins 1024 to 2047
+``u_coreK/u_hist``       RM_IHPSG13_1P_256x64_c2_bm_bist  784.48 x 118.78  two history words for each of 128
+                                                                           gratings
+``u_frame0``             RM_IHPSG13_1P_256x64_c2_bm_bist  784.48 x 118.78  one frame, 128 gratings x 2 words
+``u_frame1``             RM_IHPSG13_1P_256x64_c2_bm_bist  784.48 x 118.78  one frame, 128 gratings x 2 words
+=======================  ===============================  ===============  ==========================================
+
+The pins of every macro lie on one long edge on Metal2, and the macros
+block Metal1 to Metal4. ``A_DLY`` is tied high on every macro, as its
+datasheet requires. ``A_BIST_CLK`` is driven by the same gated clock as
+``A_CLK``, and ``A_BIST_BM`` is all ones.
+
+5.2 Word layout
+---------------
+
+The words are laid out as given in the following table. Bin ``n`` is held
+in word ``w = n[9:1]`` of ``u_ref0`` for n below 1,024 and of ``u_ref1``
+otherwise.
+
+==============  ====================  =======  ===========================================
+Memory          Word address          Bits     Content
+==============  ====================  =======  ===========================================
+reference       ``n[9:1]``            31:0     bin 2w (I 15:0, Q 31:16)
+reference       ``n[9:1]``            63:32    bin 2w+1 (I 47:32, Q 63:48)
+history         ``{g, word}``         63:0     history word 0 or 1 of grating g
+                                               (section 3.5)
+frame           frame word 0 to 255   63:0     word 2g or 2g+1 of the frame (section 3.7)
+==============  ====================  =======  ===========================================
+
+A configuration access to the history at core window address ``a``
+(0x0800 to 0x09FF) reaches macro word ``a[8:1]`` and the half word that
+``a[0]`` selects.
+
+5.3 Read timing and capture registers
+-------------------------------------
+
+The read access of a macro takes about 6.5 ns at the slow corner, so read
+data are captured by flip-flops along the pin edge with no logic before
+them. The SRAM clock leads the registers by about 1.1 ns (section 7.2),
+which leaves about 3.0 ns of the 8.680 ns period for the wire and the
+capture register's setup, after 0.26 ns of setup uncertainty.
+
+Each capture register loads only in a cycle that follows a read of its own
+kind, as given in the following table.
+
+==========================  ========================  ========================================
+Macro                       Capture register          Loads after
+==========================  ========================  ========================================
+``u_ref0``, ``u_ref1``      streaming                 a streaming read of that macro
+``u_ref0``, ``u_ref1``      configuration and BIST    a configuration read or a BIST read of
+                                                      that macro
+``u_hist``                  tracker                   a tracker read
+``u_hist``                  configuration and BIST    a configuration read or a BIST read
+``u_frame0``, ``u_frame1``  stream output and BIST    a stream read or a BIST read of that
+                                                      macro
+==========================  ========================  ========================================
+
+The streaming register therefore keeps the word of bin 2w+1 across idle
+cycles and across configuration reads. BIST read data reach the engine two
+cycles after the cycle in which it asserts ``bist_ren``.
+
+The macros' fast Liberty is characterized at 1.32 V and -55 C. It is used
+at the cells' fast corner (1.32 V, -40 C).
+
+5.4 Access slots and priority
+-----------------------------
+
+Each macro has one functional user with fixed cycles, and configuration
+accesses take the other cycles, as given in the following table.
+
+==========================  ========================================  ============================================
+Macro                       Functional use (priority)                 Configuration access
+==========================  ========================================  ============================================
+``u_ref0``, ``u_ref1``      one streaming read in every second        one bin, read or written in a cycle without
+                            cycle, while the sweep is in the macro's  a streaming read of that macro, a write with
+                            half                                      the bit mask of one half word
+``u_hist``                  two reads and two write-backs per         one half word, read or written in any other
+                            result, at fixed cycles relative to the   cycle
+                            result
+``u_frame0``, ``u_frame1``  one is written while the other is read,   none
+                            never both at once
+==========================  ========================================  ============================================
+
+A configuration access therefore waits a few cycles at most, except during
+BIST, when it waits for the end of the run (section 9.3).
+
+A configuration write of a reference bin is used by the first streaming
+read of its word after the write. A bin whose word is already in the
+streaming capture register uses the old value. A configuration read returns
+the content of the memory in the cycle in which it is carried out.
+
+A configuration write to the history of a grating between the tracker's
+read of that grating and its write-back is held until after the write-back,
+so it reaches the memory last. The configuration write wins, and its
+acknowledge follows the write into the memory. The result in flight is
+computed from the history that was read before the write. A configuration
+read of a grating in flight returns the words as they stand in the memory,
+which is the content before or after the write-back, depending on the cycle
+in which the read is served.
+
+5.5 History-valid flags and the reference mark
+----------------------------------------------
+
+Each partition holds a 128-bit history-valid vector, one flag for each
+grating. It is cleared by ``rst_n``, by the end of BIST and when the core is
+enabled. The first result of a grating whose flag is clear seeds the history
+(section 3.5), sets the flag and is flagged as a seed in the output. A
+configuration write of history word 0 also sets the flag.
+
+Each partition also holds the mark that its reference is loaded
+(``CORE_CTRL`` bit 0). It is cleared by ``rst_n`` and by the end of BIST,
+and set only by the host. A core can be enabled only while its mark is set,
+and clearing the mark also clears the core's enable.
+
+5.6 Frame buffers
+-----------------
+
+The results of one sweep tag are written into one frame SRAM while the
+other is streamed out, so the two are never read and written at once. A
+frame is committed when all 128 gratings of its tag have arrived from all
+four cores. It is dropped, and counted in ``DROPS``, when it is incomplete
+or when no buffer is free because the sink has not yet taken the previous
+frame. A sink that takes each frame within one sweep (2,048 cycles) causes
+no drop.
+
+6. Clocks, resets and modes
+===========================
+
+6.1 Clocks and modes
+--------------------
+
+Both clocks are primary inputs, and there is no generated or divided clock.
+The partition has no ``reg_clk``. The four modes of the following table are
+used at both levels.
+
+================  ============  ============  =============  ===========  ==============
+Mode              ``clk``       ``reg_clk``   ``test_mode``  ``scan_en``  ``mbist_mode``
+================  ============  ============  =============  ===========  ==============
+``func``          8.680 ns      40 ns         0              0            0
+``scan_shift``    50 ns         50 ns         1              1            0
+``scan_capture``  8.680 ns      40 ns         1              0            0
+``mbist``         8.680 ns      40 ns         0              0            1
+================  ============  ============  =============  ===========  ==============
+
+Scan capture runs at speed. Setup uncertainty is 3% of each period and hold
+uncertainty is 50 ps. The register port is the only crossing between the
+clocks. Its request and acknowledge levels pass through ``gdm_sync``, and
+the address and data are held stable while the levels are synchronized.
+
+6.2 Resets
+----------
+
+``rst_n`` resets the ``clk`` domain and ``reg_rst_n`` resets the
+``reg_clk`` domain. Each is asserted asynchronously and released through a
+``gdm_reset_sync`` in the top level, on the second edge of its clock after
+the pin rises. The released core reset is the partitions' ``rst_n``, so all
+five ``clk`` domains leave reset on the same edge. In test mode both
+synchronizers are bypassed, and the pins reset the flip-flops directly.
+
+The minimum assertion of either reset is 80 ns, with both clocks running.
+This is two ``reg_clk`` periods, so the ``reg_clk`` side samples a reset of
+the ``clk`` domain on at least one edge whatever the phase of the clocks. It
+is also nine ``clk`` periods, far more than the ``clk`` side needs to see the
+request level of a reset ``reg_clk`` side fall. Assertion clears every
+flip-flop at once, so no pipeline needs clock edges to clear.
+
+The effect of each reset is given in the following table.
+
+====================  ==========================================================
+Reset                 Effect
+====================  ==========================================================
+``rst_n`` alone       Clears the ``clk`` domain: framing, partitions, result
+                      FIFOs, frame buffer, stream output (``m_axis_tvalid``
+                      low), register file (enables off, references marked not
+                      loaded, history-valid flags clear) and the BIST engines.
+                      A register request outstanding when ``rst_n`` is asserted
+                      is ended with ``reg_ack`` and ``reg_rdata`` 0, and a
+                      write may or may not have been done. A request made while
+                      the ``clk`` domain is in reset waits until it is
+                      released.
+``reg_rst_n`` alone   Clears the ``reg_clk`` side of the register port.
+                      ``reg_ack`` falls, an outstanding request is cancelled in
+                      the ``clk`` domain (a request held back by BIST is never
+                      carried out) and its reply is discarded. New requests
+                      wait until the ``clk`` side is idle.
+both together         Clear everything.
+====================  ==========================================================
+
+Two rules keep the register port consistent across a reset of one side.
+The ``clk`` side cancels a request when the synchronized request level
+falls before the access is carried out. After its reset, the ``reg_clk``
+side takes no request until the synchronized acknowledge from the ``clk``
+side has fallen. An old request can therefore never answer a new one.
+
+``rst_n`` marks every reference as not loaded, because an assertion in the
+middle of an SRAM write can damage the stored word. A core can then be
+enabled only after its reference has been marked loaded again.
+
+``rst_n`` also stops a running BIST. The guard cycles around ``A_BIST_EN``
+cannot be kept at an asynchronous assertion, so the content of the macro
+under test is undefined afterwards. This is harmless, because the
+references are marked not loaded and the history-valid flags are clear.
+When ``mbist_mode`` is held high through the release of ``rst_n``, one full
+BIST run starts after the release.
+
+6.3 Transfers around a reset
+----------------------------
+
+A reset's synchronizer releases the logic on the second edge after the pin
+rises, so the logic first samples its inputs at the third edge, or at the
+fourth when the pin rises too close to the first. A transfer presented
+earlier is treated as one during reset. The outcome at each port is given
+in the following table.
+
+======================  ==============  ==================================  ==================================
+Port                    Reset           During reset                        First edge after release
+======================  ==============  ==================================  ==================================
+``sK_axis``             ``rst_n``       bins are ignored, TLAST too         the core waits: bins are
+                                                                            discarded up to and including
+                                                                            the first with TLAST, and the
+                                                                            core joins with the next bin
+``m_axis``              ``rst_n``       ``m_axis_tvalid`` is low, and a     ``m_axis_tvalid`` stays low; the
+                                        frame being sent is cut off         first frame follows a join and
+                                        without TLAST                       one whole sweep
+register port           ``rst_n``       an outstanding request is ended     a waiting or new request is
+                                        with ``reg_ack`` and                carried out on the register file
+                                        ``reg_rdata`` 0, and a new one      in its reset state
+                                        waits
+register port           ``reg_rst_n``   ``reg_ack`` is low, and requests    a new request waits until the
+                                        are not taken                       ``clk`` side's acknowledge has
+                                                                            fallen, and is then carried out
+partition ``cfg_``      ``rst_n``       ``cfg_ack`` is low                  a request is taken only after
+                                                                            ``cfg_req`` has been seen low
+``mbist_mode``          ``rst_n``       no effect                           held high, it starts one full
+                                                                            BIST run
+======================  ==============  ==================================  ==================================
+
+With both resets asserted together, each port behaves as under its own
+reset, and a register request waits until both domains are released and
+the ``clk`` side is idle.
+
+7. Clock distribution
+=====================
+
+7.1 Structure
+-------------
+
+The clock enters at the SW corner and runs as a trunk up the west margin to
+the spine, and along the spine to a root point at the die center. From the
+root, four branches of equal length reach the partitions' ``clk`` pins on
+their spine-facing edges, and the top level's own tree starts there. Trunks
+and branches use a non-default rule of double width and double spacing. On
+the first outline estimate the trunk is about 2.5 mm long (about 955 um up
+the west margin to the spine's center line and 1,500 um along it).
+``reg_clk`` has its own small tree in the spine. The routes are given in
+*Ebro-GDM floorplan*.
+
+7.2 Budgets
+-----------
+
+The clock budgets are given in the following table, at the slow corner.
+
+=============================================  ======================  ==========================================
+Item                                           Limit                   Budget
+=============================================  ======================  ==========================================
+insertion delay, ``clk`` port to any register  5.1 ns                  about 2.0 ns for trunk and branches and
+                                                                       2.2 ns inside a partition
+skew over all registers of all levels          0.7 ns
+SRAM clock lead                                about 1.1 ns            checked at the fast corner too
+port registers                                 within 300 ps of the
+                                               mean register arrival
+=============================================  ======================  ==========================================
+
+The insertion budget of 4.2 ns leaves about 0.9 ns to the 5.1 ns limit. The
+top level's own tree is balanced to the partitions' registers, so the top
+level's registers also arrive near 4.2 ns.
+
+SRAM clock pins are scheduled earlier than the registers that face them.
+The slow Liberty of the macros gives a hold time of about 0.85 ns on
+``A_ADDR`` and 1.05 ns on ``A_DIN``, ``A_BM`` and their BIST twins, at sharp
+edges. The lead is sized from the data and mask pins: 1.05 ns of hold and
+50 ps of hold uncertainty make about 1.1 ns, so the hold is met without
+delay chains. The launching register's clock-to-output delay and the wire
+are left as margin, because the hold grows with the clock slew at
+``A_CLK`` (1.08 ns at 0.11 ns of slew, 1.11 ns at 0.19 ns). The read path
+gains the same 1.1 ns (section 5.3). The write path loses it and keeps
+about 6.3 ns of the period after the address setup of at most 0.97 ns.
+The lead is reported beside the skew, which covers registers only.
+
+Port budgets count from the mean clock arrival at the registers, so the
+insertion delay that the port registers share is not part of a port path.
+The port registers therefore sit on the main tree within 300 ps of that
+mean.
+
+8. Power grid
+=============
+
+8.1 Structure
+-------------
+
+Supply enters at five taps per rail on TopMetal2. VDD has three taps on the
+north edge and two on the south edge, and VSS the other way round,
+staggered. TopMetal2 straps run east-west across the whole die, and
+TopMetal1 straps run north-south in the top level's margins, channels and
+spine.
+
+Each partition carries its grid on Metal5 and TopMetal1. Its TopMetal1
+straps are its supply pins, and each is joined to every TopMetal2 strap
+that crosses it. The SRAM supply pins on Metal4 are crossed by Metal5
+straps. TopMetal2 lines wider than 5 um keep 5 um of spacing where they run
+side by side for more than 50 um (the kit's rule TM2.bR), in straps and
+rings too. Strap widths and pitches are given in *Ebro-GDM floorplan*.
+
+8.2 Static IR drop
+------------------
+
+Static IR drop must stay within 2% per rail at 1.25 times the peak power.
+The drop is proportional to the current, so this is 1.6% at the measured
+peak. The drops of the two levels add, and the 1.6% is shared as given in
+the following table.
+
+=============  ==============================================  ===============  =================
+Level          Path                                            At the peak      At 1.25 x peak
+=============  ==============================================  ===============  =================
+top level      taps to the partition pins, through the         1.0%             1.25%
+               TopMetal2 straps
+partition      pins (where TopMetal2 crosses them) to the      0.6%             0.75%
+               cells and macros
+total                                                          1.6%             2.0%
+=============  ==============================================  ===============  =================
+
+The peak is the testbench's sustained run (``+test=workload``), with all
+four cores at full rate.
+
+8.3 Current density
+-------------------
+
+Supply current density must stay within 60% of the technology LEF's
+``DCCURRENTDENSITY`` at 1.25 times the peak, which is the derating for
+125 C and 15 years. This is 48% at the measured peak, in every wire and via
+of both levels. The limits at the peak are given in the following table,
+with the via values read per cut.
+
+====================  ====================  ====================
+Layer                 DCCURRENTDENSITY      48% at the peak
+====================  ====================  ====================
+Metal1                1 mA/um               0.48 mA/um
+Metal2 to Metal5      2 mA/um               0.96 mA/um
+Via1 to Via4          0.4 mA a cut          0.192 mA a cut
+TopVia1               1.4 mA a cut          0.672 mA a cut
+TopMetal1             15 mA/um              7.2 mA/um
+TopVia2               10 mA a cut           4.8 mA a cut
+TopMetal2             16 mA/um              7.68 mA/um
+====================  ====================  ====================
+
+The first limits expected are those of Via1 to Via4, at the SRAM pins and
+in the partitions' strap stacks, and that of TopVia2 at the taps. A
+reference macro that is read in every second cycle draws about 3.8 mA
+(71.4 pJ an access at 1.08 V, from its datasheet, an estimate), so its Via4
+connections need at least 20 cuts per rail. The die current enters through
+TopVia2 at the five taps of each rail, so each tap needs at least its share
+of that current divided by 4.8 mA in cuts.
+
+The partitions' TopMetal1 straps carry die current that passes between
+TopMetal2 straps through them, as well as the partition's own. The current
+density is therefore computed on the top and partition grids solved as one
+network.
+
+9. Test
+=======
+
+9.1 Scan
+--------
+
+All flip-flops are scan flip-flops. They are stitched after placement into
+11 chains of about 1,300 flip-flops at most, as given in the following
+table. Shift runs at 20 MHz on both clocks, and capture at speed.
+
+======================  ==============  ============
+Scan in and out bits    Level           Clock
+======================  ==============  ============
+1:0                     ``u_core0``     ``clk``
+3:2                     ``u_core1``     ``clk``
+5:4                     ``u_core2``     ``clk``
+7:6                     ``u_core3``     ``clk``
+9:8                     top level       ``clk``
+10                      top level       ``reg_clk``
+======================  ==============  ============
+
+Each chain holds flip-flops of one clock, so no lockup latch is needed. No
+chain ends on the first stage of a synchronizer. A chain of 1,300
+flip-flops takes 65 us to load at 20 MHz.
+
+9.2 Clock gating
+----------------
+
+Every pipeline stage and register bank is clock-gated through
+``gdm_clock_gate``, whose test enable is ``scan_en``. The gates are open
+during shift, and in capture they follow their functional enables.
+
+9.3 Memory BIST
+---------------
+
+Memory BIST covers all 14 macros through their BIST ports. Each of the five
+engines (one in each partition and one for the frame SRAMs) runs March C-
+over its macros::
+
+    any(w D); up(r D, w ~D); up(r ~D, w D); down(r D, w ~D); down(r ~D, w D); any(r D)
+
+for each of the eight data backgrounds D of the following table. Bit i of
+the word at address a is given.
+
+===============================  ==============================================
+Background                       Bit i of D
+===============================  ==============================================
+solid                            0
+checkerboard                     bit i of 0x5555_5555_5555_5555, inverted when
+                                 a[0] is 1
+column stripes of width w        (i / w) mod 2, for w = 1, 2, 4, 8, 16 and 32
+===============================  ==============================================
+
+The March elements write each background D and its complement ~D. A word
+and its complement lie at the largest Hamming distance, 64 bits, so every
+cell is read at both values, as in the complement-paired maximum-distance
+test sequences of *Methods and Means of Generating Controlled Probabilistic
+Test Sequences* (main content, second chapter). The six stripe backgrounds
+give bit i of a word the six binary digits of i, so any two bits of a word
+take opposite values in at least one background, in both orders once the
+complement is counted. The checkerboard sets neighbouring words apart, and
+the solid background holds the whole array at one value.
+
+The engine issues one read or write in every cycle. The run lengths are
+given in the following table, without the few guard cycles at each macro.
+
+=============  ==========================  ============  ============  ==========================
+Setting        Backgrounds and elements    512x64        256x64        Whole run
+=============  ==========================  ============  ============  ==========================
+full           8, March C- (10 per word)   40,960        20,480        450,560 cycles (3.9 ms)
+short          checkerboard, any(w D);     2,048         1,024         22,528 cycles (0.2 ms)
+               up(r D, w ~D); down(r ~D)
+=============  ==========================  ============  ============  ==========================
+
+The short setting covers every address of every macro and serves
+simulation runs.
+
+The test access controller runs the engines one after another (core 0 to
+3, then the frame buffers), and each engine tests one macro at a time. The
+macros' slow-corner datasheets give 71.4 pJ (512x64) and 58.3 pJ (256x64)
+an access. All 14 macros at once at 115.2 MHz would draw about 98 mA,
+against about 23 mA for all SRAMs at the functional peak, and the drop at
+the macros would exceed the partition's share. One macro at a time draws at
+most 7.6 mA (a 512x64 accessed in every cycle), against about 5.4 mA for the
+SRAMs of one partition at the functional peak, while the logic around it is
+idle. The BIST supply current thus stays near the functional peak.
+
+BIST owns every macro of an engine for the whole run. While an engine is
+busy, its owner holds every functional enable (``A_MEN``) of its macros low.
+The engine raises a macro's ``A_BIST_EN`` only after at least one cycle of
+busy with every enable low, and keeps ``A_BIST_MEN`` low in the cycle before
+``A_BIST_EN`` rises and in the cycle after it falls, because the datasheet
+allows no access one cycle before and after ``A_BIST_EN`` changes.
+
+BIST starts from ``mbist_mode`` (held high through a reset release, one
+full run) or from ``CTRL`` bit 8. A register start is accepted only when
+every core is disabled and the design has drained (no bin taken for 64
+cycles, alignment and frame buffer empty, no frame being sent). Otherwise
+``STATUS`` bit 11 is set. During BIST the partitions' configuration ports
+are held off, so ``CORE_DATA`` accesses wait until BIST ends, and the other
+registers are served. The end of BIST clears the history-valid flags and
+marks every reference as not loaded, because the macros then hold the last
+March background. ``mbist_done`` and ``mbist_fail`` follow ``STATUS`` bits 9
+and 10, and ``BIST_FAIL`` gives the fault of each macro.
+
+10. Sign-off
+============
+
+10.1 Sign-off command
+---------------------
+
+Sign-off is the installed ``signoff`` command, with the configurations
+``signoff/gdm_core.toml`` and ``signoff/ebro_gdm.toml``, each including its
+locked limits file. The partition is hardened and signed off first, and it
+enters the top level as a macro with its LEF, GDS and Liberty per corner.
+The command's checks are given in the following table.
+
+=========  =====================================  ==================================================
+Group      Checks                                 What they judge here
+=========  =====================================  ==================================================
+function   design, bench, coverage, mutants,      every testbench run on the RTL and on the
+           gatesim                                synthesized and final netlists, coverage of lines
+                                                  and branches, mutants caught
+logic      size, equiv, rtl, structure,           cell count against the plan, the final netlist
+           crossings, frozen                      against the synthesized one and the RTL, no latch
+                                                  or loop, the scheme of every crossing
+timing     corners, parasitics, slack, clocks,    setup, hold, recovery and removal in every mode
+           electrical, sdc, constrained,          at the slow and fast corners with extracted
+           exceptions                             parasitics and 5% OCV, a built tree, port
+                                                  registers near the mean arrival, slew,
+                                                  capacitance and fanout, port budgets, a reason for
+                                                  every exception
+layout     placement, macros, grid, routing,      legal placement, macros on the grid, routing,
+           antenna, power, ir                     antennas, power on the sustained run, static IR
+                                                  drop within 1.0% (top level) and 0.6% (partition)
+decks      drc, lvs                               the kit's DRC with no waiver, and LVS
+project    lock, rebuilt, levels, goals,          locked limits, the partition's own pass under the
+           faults, record                         top level, the sweep time of at most 2,048 cycles
+=========  =====================================  ==================================================
+
+The testbench prints the sweep time as ``FIGURE sweep_cycles N``, the mean
+number of cycles between output frames in the sustained run.
+
+10.2 Own scripts
+----------------
+
+The command times the top level with the partition's Liberty, counts clock
+skew over the top level's own registers only, and does not judge current
+density. The project's own scripts cover the rest, as given in the
+following table.
+
+======================  ==============================================  ==========================
+Script                  What it measures                                Limit
+======================  ==============================================  ==========================
+flat timing             setup and hold across the partition boundary,   no negative slack
+                        from both levels' netlists and parasitics, at
+                        the slow and fast corners
+clock tree              insertion delay and skew over all registers of  5.1 ns, 0.7 ns, about 1.1
+                        all levels, and the lead of every SRAM clock    ns
+                        pin, at the slow and fast corners
+clock rule              the non-default rule on the trunk and branches  double width and spacing
+current density         every wire and via of both levels, on the       48% of DCCURRENTDENSITY at
+                        grids solved as one network                     the peak
+TopMetal2 spacing       wide TopMetal2 lines side by side               5 um beyond 50 um
+floorplan and scan      utilization, channel widths, keep-outs, pin     52%, 25 um, and the
+                        sides, macro orientation, chains, routing       floorplan's rules
+                        layers
+scan shift simulation   a pattern shifted through every chain of the    every chain
+                        final netlist
+reset simulation        four-state simulation after reset               no control output unknown
+BIST simulation         the full BIST on the final netlist              one macro at a time, no
+                                                                        fault
+BIST IR drop            static drop on the BIST run's activity          1.0% and 0.6%
+======================  ==============================================  ==========================
+
+``make signoff`` rebuilds every level from a clean checkout to GDS and runs
+the command and these scripts. The design is signed off when one such run
+gives SIGNOFF PASS at both levels and the scripts pass. Until then each
+miss stands in ``signoff/pending`` with its figure.
