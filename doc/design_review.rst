@@ -1,0 +1,114 @@
+.. ============================================================================
+.. design_review.rst : findings of the design reviews and their fixes
+.. ============================================================================
+
+=======================
+Ebro-GDM design review
+=======================
+
+1. Review of the plan
+=====================
+
+The plan of Ebro-GDM was reviewed before design work by reviewers who had
+no part in it and read only the requirements, the plan and the kit's public
+files. They worked concrete cases through it and reported only faults that
+they could show with a failing case. Findings L are limits, errors and mode
+changes, O ordinary operation and B the budgets. The plan carries every
+fix. Sections are those of *Ebro-GDM design specification* unless another
+document is named.
+
+The findings are given in the following table.
+
+======  ====================================  =========  ========================================  ====================================
+ID      Failing case                          Severity   Fix or reason for none                    Covered by
+======  ====================================  =========  ========================================  ====================================
+L1      A TVALID gap of 7 cycles after TLAST  serious    Valid bits on every stage and no stall.   +test=history (TVALID gaps of 1 to
+        (6 at 14 iterations) moves the                   The tracker's read and write-back follow  15 cycles in gates and after TLAST),
+        write-back of grating 127 past 28                each result at fixed cycles and have      the partition's P0+26 assertion
+        cycles, and a source that stops                  priority on the history port (sections
+        never writes gratings 126 and 127.               4.1 and 5.4).
+L2      The first sweep after power-up, BIST  serious    A history-valid flag per grating,         +test=history (first and second
+        or enable unwraps against random or              cleared by rst_n, the end of BIST and     frame after reset and re-enable),
+        March content, and every later sweep             enable. The first result of a grating     +test=bist (frames after BIST)
+        keeps the offset.                                with its flag clear seeds the history
+                                                         (section 5.5).
+L3      With a predicted read-ahead, rst_n    serious    The word is addressed from the            +test=framing (early and late
+        released at bin 700 makes word 674               registered index of a bin already seen,   TLAST), +test=resets (rst_n released
+        serve bin 0 of the next whole sweep.             for 2 cycles more latency (sections 4.1   in mid-sweep), checking the next
+                                                         and 4.2).                                 sweep exactly
+L4      A register-started BIST lands beside  serious    BIST owns its macros for the whole run,   +test=bist (start refused while
+        streaming reads against the                      with guard cycles. A register start       streaming, accepted after draining,
+        A_BIST_EN guard rule, overwrites                 needs every core disabled and the design  CORE_DATA access during BIST)
+        live history and loses configuration             drained, and CORE_DATA waits for the end
+        writes.                                          of BIST (section 9.3).
+L5      At 71.4 pJ (512x64) and 58.3 pJ       minor      The engines run one after another, one    BIST simulation on the final
+        (256x64) an access, all 14 macros at             macro at a time, at most 7.6 mA (section  netlist, BIST IR drop script beside
+        once draw about 98 mA against about              9.3).                                     the ir check
+        23 mA for the SRAMs at the
+        functional peak.
+O1      Grating g+1's history reads           minor      Covered by the fix of L1. The read is     +test=workload (every grating's
+        overwrite the capture register                   issued a fixed number of cycles before    tracked phase compared exactly)
+        before grating g's words are used.               each result.
+O2      A configuration write between a       minor      The write is held until after the         +test=history (a history write in
+        grating's read (edge 83) and                     write-back, so the configuration write    each cycle of a grating's flight)
+        write-back (edge 117) is                         wins (section 5.4).
+        acknowledged and overwritten, about
+        1.6% of writes during streaming.
+O3      At 10 iterations a fixed write-back   minor      Covered by the fix of L1, whose cycles    +test=workload on builds at 10, 12
+        slot collides with the read-ahead of             follow each result at any iteration       and 14 iterations
+        gate g+2.                                        count.
+O4/B3   A lead sized from the 0.85 ns         minor      The SRAM clock lead is about 1.1 ns,      sign-off slack (hold on every SRAM
+        address hold leaves 3,584 data and               sized from the data and mask hold,        input at slow and fast), clock tree
+        mask pins (1.02 to 1.05 ns hold)                 checked at the fast corner and reported   script (SRAM leads)
+        0.15 to 0.2 ns short.                            beside the skew (section 7.2).
+O5      A configuration read in an idle       minor      The streaming capture register loads      +test=registers (reference reads
+        cycle replaces the reference word                only after a streaming read, and          during a sustained run)
+        that bin 2w+1 still needs.                       configuration reads have their own
+                                                         (section 5.3).
+B1      The regions add up to 3,125 um        serious    Regions of 3,055 x 1,910 um (1.600:1),    floorplan and scan script in CI
+        against a 3,105 um outline                       and the outline derived from them         (outline, ratio, margins, channels)
+        (1.611:1).                                       (Ebro-GDM floorplan).
+B2      Output flops at 4.2 ns of insertion   rejected   Port budgets count from the mean clock    sign-off sdc, clocks and slack, in
+        delay leave -0.93 ns of the 40%                  arrival at the registers, so shared       every mode and corner
+        output budget, and the inputs need               insertion delay is not part of a port
+        about 950 hold cells.                            path. The port registers sit within 300
+                                                         ps of that mean (section 7.2).
+B4      A 1,500 x 790 um partition at 52%     minor      The outline is derived from cell area     floorplan and scan script on the
+        needs 22.4 um2 a cell, and real                  (scan flip-flops at 63.5 um2,             routed partition (utilization)
+        mixes of 9 to 12 um2 give 40 to 46%.             combinational area, 15% for tree and
+                                                         repair) and again at the first
+                                                         synthesis.
+======  ====================================  =========  ========================================  ====================================
+
+2. Later review of the plan
+===========================
+
+A later review of the plan, made in the same way, found the cases given in
+the following table.
+
+======  ====================================  =========  ========================================  ====================================
+Case    Failing case                          Severity   Fix or reason for none                    Covered by
+======  ====================================  =========  ========================================  ====================================
+1       A core started in mid-sweep seeds     serious    Every core waits for a TLAST before it    +test=framing (enable in mid-sweep),
+        its history from the wrong gratings.             joins (Ebro-GDM interface, section 3),    +test=history (seed flags of the
+                                                         and enabling a core clears its            first frames)
+                                                         history-valid flags.
+2       Electromigration sign-off misses the  serious    Planned: the top and partition grids are  current density script on the joined
+        die current that flows through the               solved as one network (section 8.3).      grids (not run yet)
+        partitions' TopMetal1 straps.                    Open until that run exists.
+3       One false TLAST on one core           serious    Tags are issued in the top level by the   +test=framing (early and missing
+        misaligns its sweep tag for good.                join rule of Ebro-GDM interface, section  TLAST on one core, then whole
+                                                         3.                                        frames)
+4       An asynchronous reset can damage the  serious    rst_n marks the reference not loaded,     +test=resets (enable refused after
+        stored reference while it is still               and the enable is refused until it is     rst_n until the mark is set)
+        treated as loaded.                               marked loaded again (section 6.2).
+5       After a register-domain reset an old  serious    The clk side cancels a request when its   +test=resets (reg_rst_n in each
+        held request can answer a new one.               level falls, and the reg_clk side waits   cycle of a transfer, then a request
+                                                         for the clk side's acknowledge to fall    right after release)
+                                                         (section 6.2).
+======  ====================================  =========  ========================================  ====================================
+
+Case 2 stays open until the current-density script has run on the joined
+grids of both levels. Bench runs are named by their plusargs, sign-off
+checks by their names in the ``signoff`` command, and the project's own
+scripts as in *Ebro-GDM design specification*, section 10.2.
