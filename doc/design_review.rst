@@ -93,7 +93,7 @@ Case    Failing case                          Severity   Fix or reason for none 
         its history from the wrong gratings.             joins (Ebro-GDM interface, section 3),    +test=history (seed flags of the
                                                          and enabling a core clears its            first frames)
                                                          history-valid flags.
-2       Electromigration sign-off misses the  serious    Planned: the top and partition grids are  current density script on the joined
+2       Electromigration sign-off misses the  serious    Planned. The top and partition grids are  current density script on the joined
         die current that flows through the               solved as one network (section 8.3).      grids (not run yet)
         partitions' TopMetal1 straps.                    Open until that run exists.
 3       One false TLAST on one core           serious    Tags are issued in the top level by the   +test=framing (early and missing

@@ -571,13 +571,13 @@ in the following table.
 ======================  ==============  ==================================  ==================================
 Port                    Reset           During reset                        First edge after release
 ======================  ==============  ==================================  ==================================
-``sK_axis``             ``rst_n``       bins are ignored, TLAST too         the core waits: bins are
-                                                                            discarded up to and including
-                                                                            the first with TLAST, and the
-                                                                            core joins with the next bin
-``m_axis``              ``rst_n``       ``m_axis_tvalid`` is low, and a     ``m_axis_tvalid`` stays low; the
-                                        frame being sent is cut off         first frame follows a join and
-                                        without TLAST                       one whole sweep
+``sK_axis``             ``rst_n``       bins are ignored, TLAST too         the core waits, discards bins
+                                                                            up to and including the first
+                                                                            with TLAST, and joins with the
+                                                                            next bin
+``m_axis``              ``rst_n``       ``m_axis_tvalid`` is low, and a     ``m_axis_tvalid`` stays low until
+                                        frame being sent is cut off         the first frame, which follows a
+                                        without TLAST                       join and one whole sweep
 register port           ``rst_n``       an outstanding request is ended     a waiting or new request is
                                         with ``reg_ack`` and                carried out on the register file
                                         ``reg_rdata`` 0, and a new one      in its reset state
@@ -634,9 +634,9 @@ level's registers also arrive near 4.2 ns.
 SRAM clock pins are scheduled earlier than the registers that face them.
 The slow Liberty of the macros gives a hold time of about 0.85 ns on
 ``A_ADDR`` and 1.05 ns on ``A_DIN``, ``A_BM`` and their BIST twins, at sharp
-edges. The lead is sized from the data and mask pins: 1.05 ns of hold and
-50 ps of hold uncertainty make about 1.1 ns, so the hold is met without
-delay chains. The launching register's clock-to-output delay and the wire
+edges. The lead is sized from the data and mask pins, whose 1.05 ns of
+hold and the 50 ps of hold uncertainty make about 1.1 ns, so the hold is met
+without delay chains. The launching register's clock-to-output delay and the wire
 are left as margin, because the hold grows with the clock slew at
 ``A_CLK`` (1.08 ns at 0.11 ns of slew, 1.11 ns at 0.19 ns). The read path
 gains the same 1.1 ns (section 5.3). The write path loses it and keeps
