@@ -426,7 +426,7 @@ module gdm_core
   // verilator lint_off TICKCOUNT
   // verilator lint_off SYNCASYNCNET
   always_ff @(posedge clk) begin
-    assert (!(rst_n && !bist_busy && $past(read_gate_end, HISTORY_LATENCY - 1))
+    assert (!(rst_n && !bist_busy && ($past(read_gate_end, HISTORY_LATENCY - 1) === 1'b1))
             || (hist_men && hist_wen && (hist_bm == '1)
                 && (hist_addr == {$past(read_index[BIN_BITS-1:POSITION_BITS], HISTORY_LATENCY - 1), 1'b0})))
       else $error("history write-back of a gate not at P0+%0d", HISTORY_LATENCY);
