@@ -35,7 +35,9 @@ module gdm_ref_store
   // ==========================================================================
   // An even bin always reads its word. An odd bin reads only when the word
   // of its pair is not the last one read, which leaves every second cycle
-  // of a sustained sweep to configuration accesses.
+  // of a sustained sweep to configuration accesses. A configuration write
+  // does not force a new read, so an odd bin whose word is already captured
+  // keeps the old value.
   logic                held_valid;
   logic [BIN_BITS-2:0] held_word;
   logic                word_held;
@@ -78,7 +80,7 @@ module gdm_ref_store
       stream_loaded   <= '0;
       config_loaded   <= '0;
     end else begin
-      if (bist_busy || macro_wen) begin
+      if (bist_busy) begin
         held_valid <= 1'b0;
       end else if (stream_read) begin
         held_valid <= 1'b1;
