@@ -320,6 +320,11 @@ module ebro_gdm (
   logic [3:0]  group_seed;
   logic [19:0] group_slope;
 
+  logic        bend_valid;
+  logic [31:0] bend_x;
+  logic [31:0] bend_y;
+  logic        bend_busy;
+
   gdm_align u_align (
     .clk           (clk),
     .rst_n         (core_rst_n),
@@ -331,6 +336,7 @@ module ebro_gdm (
     .res_seed      (res_seed),
     .res_slope     (res_slope[0]),
     .flush         (intake_idle),
+    .hold          (bend_busy),
     .group_valid   (group_valid),
     .group_grating (group_grating),
     .group_tag     (group_tag),
@@ -340,33 +346,16 @@ module ebro_gdm (
     .empty         (align_empty)
   );
 
-  logic        frame_valid;
-  logic [6:0]  frame_grating;
-  logic [7:0]  frame_tag;
-  logic [31:0] bend_x;
-  logic [31:0] bend_y;
-  logic [31:0] common;
-  logic [19:0] slope;
-  logic [3:0]  seed;
-
   gdm_bend u_bend (
-    .clk           (clk),
-    .rst_n         (core_rst_n),
-    .test_enable   (scan_en),
-    .group_valid   (group_valid),
-    .group_grating (group_grating),
-    .group_tag     (group_tag),
-    .group_phase   (group_phase),
-    .group_seed    (group_seed),
-    .group_slope   (group_slope),
-    .frame_valid   (frame_valid),
-    .frame_grating (frame_grating),
-    .frame_tag     (frame_tag),
-    .bend_x        (bend_x),
-    .bend_y        (bend_y),
-    .common        (common),
-    .slope         (slope),
-    .seed          (seed)
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .test_enable (scan_en),
+    .group_valid (group_valid),
+    .group_phase (group_phase),
+    .bend_valid  (bend_valid),
+    .bend_x      (bend_x),
+    .bend_y      (bend_y),
+    .busy        (bend_busy)
   );
 
   // ==========================================================================
@@ -397,14 +386,14 @@ module ebro_gdm (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .test_enable    (scan_en),
-    .frame_valid    (frame_valid),
-    .frame_grating  (frame_grating),
-    .frame_tag      (frame_tag),
+    .frame_valid    (bend_valid),
+    .frame_grating  (group_grating),
+    .frame_tag      (group_tag),
     .bend_x         (bend_x),
     .bend_y         (bend_y),
-    .common         (common),
-    .slope          (slope),
-    .seed           (seed),
+    .common         (group_phase[0]),
+    .slope          (group_slope),
+    .seed           (group_seed),
     .read_allow     (read_allow),
     .reads_pending  (reads_pending),
     .word_valid     (word_valid),

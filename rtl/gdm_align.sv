@@ -17,7 +17,10 @@ module gdm_align (
   // intake stopped long enough that no result is still on its way
   input  logic        flush,
 
-  // aligned group
+  // the previous group is still on its way into the frame buffer
+  input  logic        hold,
+
+  // aligned group, held until the next one
   output logic        group_valid,
   output logic [6:0]  group_grating,
   output logic [7:0]  group_tag,
@@ -129,8 +132,9 @@ module gdm_align (
   assign complete = &head_valid;
   assign match    = (key[1] == key[0]) && (key[2] == key[0]) && (key[3] == key[0]);
 
-  // one group every other cycle, since the frame buffer writes two words
-  assign pass = complete && match && !group_valid;
+  // The group register feeds the frame buffer's second word, so a group
+  // passes only once the one before has been written.
+  assign pass = complete && match && !group_valid && !hold;
 
   always_comb begin
     for (int core = 0; core < 4; core++) begin

@@ -6,34 +6,23 @@ module gdm_bend (
   input  logic        rst_n,
   input  logic        test_enable,
 
-  // aligned group
+  // tracked phases of an aligned group
   input  logic        group_valid,
-  input  logic [6:0]  group_grating,
-  input  logic [7:0]  group_tag,
   input  logic [31:0] group_phase [4],
-  input  logic [3:0]  group_seed,
-  input  logic [19:0] group_slope,
 
-  // frame fields, held until the next group
-  output logic        frame_valid,
-  output logic [6:0]  frame_grating,
-  output logic [7:0]  frame_tag,
+  // bend words, held until the next group
+  output logic        bend_valid,
   output logic [31:0] bend_x,
   output logic [31:0] bend_y,
-  output logic [31:0] common,
-  output logic [19:0] slope,
-  output logic [3:0]  seed
+  output logic        busy
 );
 
   localparam int STAGES = 4;
+  localparam int FACTOR = 42;
   localparam int WIDE   = 50;
-
-  // grating, tag, center phase, slope and seeds travel beside the sums
-  localparam int SIDE = 7 + 8 + 32 + 20 + 4;
 
   logic [STAGES-1:0] valid;
   logic [STAGES-1:0] gclk;
-  logic [SIDE-1:0]   side [STAGES];
 
   // ==========================================================================
   // Stage clocks
@@ -72,27 +61,8 @@ module gdm_bend (
     );
   end
 
-  // ==========================================================================
-  // Side fields
-  // ==========================================================================
-  for (genvar stage = 0; stage < STAGES; stage++) begin : g_side
-    logic [SIDE-1:0] held;
-
-    if (stage == 0) begin : g_first
-      always_ff @(posedge gclk[stage]) begin
-        held <= {group_grating, group_tag, group_phase[0], group_slope, group_seed};
-      end
-    end else begin : g_next
-      always_ff @(posedge gclk[stage]) begin
-        held <= side[stage-1];
-      end
-    end
-
-    assign side[stage] = held;
-  end
-
-  assign {frame_grating, frame_tag, common, slope, seed} = side[STAGES-1];
-  assign frame_valid = valid[STAGES-1];
+  assign bend_valid = valid[STAGES-1];
+  assign busy       = |valid;
 
   // ==========================================================================
   // Differences to the center core
@@ -119,21 +89,20 @@ module gdm_bend (
   // ==========================================================================
   // Constant products
   // ==========================================================================
-  // 21845 = 0x5555 in eight terms, 37837 = 2^15 + 2^12 + 2^10 - 2^6 + 2^4
-  // - 2^2 + 1 in seven, each split into two partial sums.
-  logic signed [WIDE-1:0] wide_x;
-  logic signed [WIDE-1:0] wide_y;
-  logic signed [WIDE-1:0] part_x [2];
-  logic signed [WIDE-1:0] part_y [2];
+  // 21845 = 85 x 257 and 37837 = 157 x 241, one factor in each stage:
+  // 85 = 64 + 16 + 4 + 1, 157 = 128 + 32 - 4 + 1, 257 = 256 + 1 and
+  // 241 = 256 - 16 + 1.
+  logic signed [FACTOR-1:0] wide_x;
+  logic signed [FACTOR-1:0] wide_y;
+  logic signed [FACTOR-1:0] factor_x;
+  logic signed [FACTOR-1:0] factor_y;
 
-  assign wide_x = WIDE'(sum_x);
-  assign wide_y = WIDE'(sum_y);
+  assign wide_x = FACTOR'(sum_x);
+  assign wide_y = FACTOR'(sum_y);
 
   always_ff @(posedge gclk[2]) begin
-    part_x[0] <= (wide_x <<< 14) + (wide_x <<< 12) + (wide_x <<< 10) + (wide_x <<< 8);
-    part_x[1] <= (wide_x <<< 6) + (wide_x <<< 4) + (wide_x <<< 2) + wide_x;
-    part_y[0] <= (wide_y <<< 15) + (wide_y <<< 12) + (wide_y <<< 10) - (wide_y <<< 6);
-    part_y[1] <= (wide_y <<< 4) - (wide_y <<< 2) + wide_y;
+    factor_x <= (wide_x <<< 6) + (wide_x <<< 4) + (wide_x <<< 2) + wide_x;
+    factor_y <= (wide_y <<< 7) + (wide_y <<< 5) - (wide_y <<< 2) + wide_y;
   end
 
   // ==========================================================================
@@ -147,8 +116,8 @@ module gdm_bend (
   logic [33:0]            scaled_x;
   logic [33:0]            scaled_y;
 
-  assign product_x = part_x[0] + part_x[1];
-  assign product_y = part_y[0] + part_y[1];
+  assign product_x = (WIDE'(factor_x) <<< 8) + WIDE'(factor_x);
+  assign product_y = (WIDE'(factor_y) <<< 8) - (WIDE'(factor_y) <<< 4) + WIDE'(factor_y);
   assign scaled_x  = product_x[49:16];
   assign scaled_y  = product_y[49:16];
 

@@ -6,7 +6,7 @@ module gdm_frame_buffer (
   input  logic        rst_n,
   input  logic        test_enable,
 
-  // frame fields from the bend projection, held until the next group
+  // bend words and the fields of their group, held until the next group
   input  logic        frame_valid,
   input  logic [6:0]  frame_grating,
   input  logic [7:0]  frame_tag,
@@ -120,8 +120,8 @@ module gdm_frame_buffer (
   // ==========================================================================
   // Write sequence
   // ==========================================================================
-  // Word 2g is written in the cycle after the group, word 2g+1 in the next,
-  // taken from the bend outputs that still hold the group.
+  // Word 2g is written in the cycle after the bend words, word 2g+1 in the
+  // next, from the group register that still holds the group.
   logic write_gclk;
   logic second_pending;
   logic second_buffer;

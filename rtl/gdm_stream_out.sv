@@ -104,9 +104,19 @@ module gdm_stream_out (
     .gclk        (data_gclk)
   );
 
+  logic [64:0] skid_word;
+
+  always_comb begin
+    case (skid_head)
+      2'd0:    skid_word = skid[0];
+      2'd1:    skid_word = skid[1];
+      default: skid_word = skid[2];
+    endcase
+  end
+
   always_ff @(posedge data_gclk) begin
     if (from_skid) begin
-      m_axis_tdata <= skid[skid_head][63:0];
+      m_axis_tdata <= skid_word[63:0];
     end else begin
       m_axis_tdata <= word_data;
     end
@@ -116,7 +126,7 @@ module gdm_stream_out (
     if (!rst_n) begin
       m_axis_tlast <= 1'b0;
     end else if (from_skid) begin
-      m_axis_tlast <= skid[skid_head][64];
+      m_axis_tlast <= skid_word[64];
     end else begin
       m_axis_tlast <= word_last;
     end

@@ -93,8 +93,15 @@ module gdm_test_ctrl (
   logic       engine_busy_now;
   logic       engine_done_now;
 
-  assign engine_busy_now = engine_busy[engine];
-  assign engine_done_now = engine_done[engine];
+  always_comb begin
+    case (engine)
+      3'd0:    {engine_busy_now, engine_done_now} = {engine_busy[0], engine_done[0]};
+      3'd1:    {engine_busy_now, engine_done_now} = {engine_busy[1], engine_done[1]};
+      3'd2:    {engine_busy_now, engine_done_now} = {engine_busy[2], engine_done[2]};
+      3'd3:    {engine_busy_now, engine_done_now} = {engine_busy[3], engine_done[3]};
+      default: {engine_busy_now, engine_done_now} = {engine_busy[4], engine_done[4]};
+    endcase
+  end
 
   gdm_clock_gate u_gate (
     .clk         (clk),
@@ -112,6 +119,7 @@ module gdm_test_ctrl (
       engine_short <= 1'b0;
       busy         <= 1'b0;
       done         <= 1'b0;
+      fail         <= 1'b0;
       fail_bits    <= '0;
       refused      <= 1'b0;
     end else begin
@@ -126,6 +134,7 @@ module gdm_test_ctrl (
             engine_short <= register_start && short_setting;
             busy         <= 1'b1;
             done         <= 1'b0;
+            fail         <= 1'b0;
             fail_bits    <= '0;
             refused      <= 1'b0;
           end else if (start_request) begin
@@ -134,8 +143,8 @@ module gdm_test_ctrl (
         end
 
         LAUNCH: begin
-          state                <= RISE;
-          engine_start[engine] <= 1'b1;
+          state        <= RISE;
+          engine_start <= 5'(1) << engine;
         end
 
         RISE: begin
@@ -154,6 +163,11 @@ module gdm_test_ctrl (
               3'd3:    fail_bits[11:9]  <= core_fail[3];
               default: fail_bits[13:12] <= frame_fail;
             endcase
+            if (engine == 3'd4) begin
+              fail <= fail || (|frame_fail);
+            end else begin
+              fail <= fail || (|core_fail[engine[1:0]]);
+            end
             if (engine == 3'd4) begin
               state <= IDLE;
               busy  <= 1'b0;
@@ -176,7 +190,5 @@ module gdm_test_ctrl (
       end
     end
   end
-
-  assign fail = |fail_bits;
 
 endmodule
