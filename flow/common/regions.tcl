@@ -1,0 +1,24 @@
+# ============================================================================
+# regions.tcl : region sizes shared by the floorplan hooks
+# ============================================================================
+
+# Top level, widths west to east and heights south to north (um). The
+# channel is one site short of 25 um so that the partitions stay on the
+# site grid.
+set ::aspect         1.6
+set ::west_margin    60.0
+set ::center_channel 24.96
+set ::east_margin    40.32
+set ::edge_margin    15.12
+set ::spine_planned  320.0
+
+# Partition
+set ::utilization    0.52
+set ::allowance      1.15
+set ::macro_halo     10.0
+set ::ref_channel    60.0
+set ::column_gap     10.0
+set ::strip_min      60.0
+
+# Frame SRAMs at the east end of the spine
+set ::frame_channel  60.0

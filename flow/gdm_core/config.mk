@@ -1,0 +1,60 @@
+# ============================================================================
+# config.mk : flow settings of the partition gdm_core
+# ============================================================================
+
+# Design
+export DESIGN_NAME     = gdm_core
+export DESIGN_NICKNAME = gdm_core
+export PLATFORM        = ihp-sg13g2
+export PROJECT_DIR    ?= $(abspath $(DESIGN_DIR)/../..)
+export COMMON_DIR      = $(PROJECT_DIR)/flow/common
+
+# Netlist and constraints from synthesis
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/gdm_core/synth/gdm_core.v
+export SDC_FILE            ?= $(DESIGN_DIR)/flow.sdc
+
+# SRAM views
+SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+export ADDITIONAL_LEFS      = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS       = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_LIBS      = $(ADDITIONAL_TYP_LIBS)
+
+# Corners
+export CORNERS = slow fast
+
+# Floorplan: outline from cell area, tracks, routing layers
+export PRE_FLOORPLAN_TCL  = $(COMMON_DIR)/floorplan.tcl
+export MAKE_TRACKS        = $(COMMON_DIR)/tracks.tcl
+export FASTROUTE_TCL      = $(COMMON_DIR)/fastroute.tcl
+export MIN_ROUTING_LAYER  = Metal2
+export MAX_ROUTING_LAYER  = Metal5
+
+# Floorplan: scan flip-flops
+export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_replace.tcl
+
+# Macro placement, rows and grid
+export MACRO_PLACEMENT_TCL = $(COMMON_DIR)/macro_place.tcl
+export MACRO_PLACE_HALO    = 10 10
+export TAPCELL_TCL         = $(COMMON_DIR)/tapcell.tcl
+export PDN_TCL             = $(COMMON_DIR)/pdn.tcl
+
+# Placement: chains after the first pass, then pins
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL          = $(COMMON_DIR)/pins.tcl
+export IO_PLACER_H                   = Metal3
+export IO_PLACER_V                   = Metal2 Metal4
+export PLACE_PINS_ARGS               = -exclude left:* -exclude right:* -exclude top:*
+export PLACE_DENSITY                 = 0.65
+
+# Clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+
+# Repair
+export HOLD_SLACK_MARGIN = 0.1
+
+# Fill without decap cells
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
