@@ -59,7 +59,7 @@ module gdm_cordic
   // ==========================================================================
   // Stage outputs
   // ==========================================================================
-  // Stage 0 is the quadrant step; x and y are not kept after the last stage.
+  // Stage 0 is the quadrant step. The last stage keeps only z.
   logic [STAGES:0]        valid;
   logic signed [MSB:0]    x    [STAGES];
   logic signed [MSB:0]    y    [STAGES];
@@ -115,10 +115,10 @@ module gdm_cordic
   // Iteration stages
   // ==========================================================================
   for (genvar s = 1; s <= STAGES; s++) begin : g_stage
-    localparam int  K0   = 2 * (s - 1);
-    localparam int  K1   = K0 + 1;
-    localparam bit  LAST = (s == STAGES);
-    localparam bit  PAIR = (K1 < ITERATIONS);
+    localparam int K0   = 2 * (s - 1);
+    localparam int K1   = K0 + 1;
+    localparam bit LAST = (s == STAGES);
+    localparam bit PAIR = (K1 < ITERATIONS);
 
     logic                  stage_clk;
     logic [PHASE_BITS-1:0] z_stage;
@@ -135,13 +135,12 @@ module gdm_cordic
       logic signed [MSB:0]   x_mid;
       logic signed [MSB:0]   y_mid;
       logic [PHASE_BITS-1:0] z_mid;
+      logic signed [MSB:0]   x_stage;
+      logic signed [MSB:0]   y_stage;
 
       assign x_mid = rotate_x(x[s-1], y[s-1], 4'(K0));
       assign y_mid = rotate_y(x[s-1], y[s-1], 4'(K0));
       assign z_mid = rotate_z(z[s-1], y[s-1], 4'(K0));
-
-      logic signed [MSB:0]   x_stage;
-      logic signed [MSB:0]   y_stage;
 
       always_ff @(posedge stage_clk) begin
         x_stage    <= rotate_x(x_mid, y_mid, 4'(K1));

@@ -39,8 +39,8 @@ module gdm_core
   // ==========================================================================
   // Scan
   // ==========================================================================
-  // The chains are stitched after placement; until then the scan outputs
-  // are tied low and test_mode has no use inside the partition.
+  // The chains are stitched after placement. Until then the scan outputs
+  // are tied low, and test_mode has no use inside the partition.
   assign scan_out = '0;
 
   // verilator lint_off UNUSEDSIGNAL

@@ -47,7 +47,7 @@ module gdm_tracker
   // ==========================================================================
   // Relative to the edge F that brings a fit result, the tracker reads word
   // 0 at F-2 and word 1 at F-1, and writes word 1 at F+2 and word 0 at F+3.
-  // These slots come from the pipeline's own flags and always win; results
+  // These slots come from the pipeline's own flags and always win. Results
   // are at least 16 cycles apart, so the slots of two results never meet.
   logic                    update_valid;
   logic                    write_word1;
@@ -172,7 +172,7 @@ module gdm_tracker
   // Read capture
   // ==========================================================================
   // Only the fields that the update needs are captured from the tracker's
-  // reads; configuration and BIST reads keep the whole word.
+  // reads. Configuration and BIST reads keep the whole word.
   logic [TRACKED_BITS-1:0] history_tracked;
   logic [DELTA_BITS-1:0]   history_intercept;
   logic [TRACKED_BITS-1:0] history_updates;
@@ -221,8 +221,8 @@ module gdm_tracker
   // ==========================================================================
   // History-valid flags
   // ==========================================================================
-  // The tracker sets a grating's flag when it takes its result; a write of
-  // history word 0 sets it too. The seeded count follows every new flag.
+  // The tracker sets a grating's flag when it takes its result, and a write
+  // of history word 0 sets it too. The seeded count follows every new flag.
   logic [GRATINGS-1:0] history_valid;
   logic                seed;
   logic                config_sets;
