@@ -1,0 +1,96 @@
+# ============================================================================
+# Makefile : Ebro-GDM build, checks and sign-off
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+THREADS ?= 4
+SIGNOFF ?= signoff
+
+.DEFAULT_GOAL := help
+
+# ============================================================================
+# Design descriptions
+# ============================================================================
+CORE_DESIGN := designs/gdm_core.json
+TOP_DESIGN  := design.json
+
+# design_words FILE, KEY: the entries of a list, or NAME=VALUE of a map
+design_words = $(shell python3 -c 'import json, sys; \
+  value = json.load(open(sys.argv[1])).get(sys.argv[2]) or []; \
+  print(" ".join(value if isinstance(value, list) else [f"{k}={v}" for k, v in value.items()]))' \
+  $(1) $(2) 2>/dev/null)
+
+CORE_RTL     := $(call design_words,$(CORE_DESIGN),files)
+CORE_DEFINES := $(call design_words,$(CORE_DESIGN),defines)
+TOP_RTL      := $(call design_words,$(TOP_DESIGN),files)
+TOP_DEFINES  := $(call design_words,$(TOP_DESIGN),defines)
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+# A stage depends on a stamp that holds the hash of its inputs' content and
+# of its settings. The stamp is rewritten only when that hash changes, so a
+# stage is redone on a change of content and never on a change of date.
+# content_stamp FILES, WORDS
+define content_stamp
+@mkdir -p $(@D)
+@sum=$$({ cat $(1); printf '%s\n' '$(strip $(2))'; } | sha256sum | cut -d' ' -f1); \
+  if [ ! -f $@ ] || [ "$$(cat $@)" != "$$sum" ]; then echo $$sum > $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ============================================================================
+# Stages
+# ============================================================================
+include tools/tools.mk
+-include flow/flow.mk
+
+.PHONY: synth synth-gdm_core synth-ebro_gdm
+synth: synth-gdm_core synth-ebro_gdm
+synth-gdm_core: build/gdm_core/synth/gdm_core.v
+synth-ebro_gdm: build/ebro_gdm/synth/ebro_gdm.v
+
+.PHONY: eqcheck eqcheck-gdm_core eqcheck-ebro_gdm
+eqcheck: eqcheck-gdm_core eqcheck-ebro_gdm
+eqcheck-gdm_core: build/gdm_core/eqcheck/passed
+eqcheck-ebro_gdm: build/ebro_gdm/eqcheck/passed
+
+.PHONY: early
+early: early-gdm_core early-ebro_gdm
+
+# ============================================================================
+# Testbench
+# ============================================================================
+.PHONY: bench
+bench:
+	$(SIGNOFF) run signoff/gdm_core.toml --only design,bench --out build/signoff-bench-gdm_core -j $(THREADS)
+	$(SIGNOFF) run signoff/ebro_gdm.toml --only design,bench --out build/signoff-bench-ebro_gdm -j $(THREADS)
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+# The partition first, since the top reads its views and its verdict. The
+# flow's make include adds the layouts of both levels to SIGNOFF_BUILD.
+.PHONY: signoff
+signoff: $(SIGNOFF_BUILD)
+	$(SIGNOFF) run signoff/gdm_core.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/ebro_gdm.toml -j $(THREADS)
+
+# ============================================================================
+# Help
+# ============================================================================
+.PHONY: help
+help:
+	@echo "make synth            synthesis of both levels (synth-gdm_core, synth-ebro_gdm)"
+	@echo "make synth-cordic     the partition at 10, 12 and 14 CORDIC iterations"
+	@echo "make eqcheck          equivalence of both synthesized netlists with the RTL"
+	@echo "make eqcheck-netlist NETLIST=path [LEVEL=gdm_core]"
+	@echo "                      equivalence of any netlist of a level with the RTL"
+	@echo "make early            early sign-off of the constraints of both levels"
+	@echo "make bench            the testbench runs of both levels"
+	@echo "make signoff          layouts and the whole sign-off of both levels"
+	@echo "THREADS=$(THREADS) cores for every tool"

@@ -1,0 +1,118 @@
+# ============================================================================
+# ebro_gdm.toml : sign-off configuration of the top level
+# ============================================================================
+include = "signoff/ebro_gdm.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/ebro_gdm/synth/ebro_gdm.v"
+def   = "build/ebro_gdm/final/ebro_gdm.def"
+gds   = "build/ebro_gdm/final/ebro_gdm.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/ebro_gdm.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc  = ["constraints/ebro_gdm.sdc"]
+
+[[mode]]
+name = "scan_capture"
+sdc  = ["constraints/ebro_gdm.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/ebro_gdm.sdc"]
+
+# ============================================================================
+# Test port budgets
+# ============================================================================
+# Scan chains while they shift: 40% outside
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+modes      = ["scan_shift"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+
+# Scan chains in the at-speed modes, where they carry nothing that is used: 5%
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+modes      = ["func", "scan_capture", "mbist"]
+input_pct  = [0, 5]
+output_pct = [0, 5]
+
+# Test and BIST controls and BIST status: 50% outside
+[[timing.port]]
+name       = ["test_mode", "scan_en", "mbist_*"]
+modes      = ["func", "scan_shift", "scan_capture", "mbist"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+
+# ============================================================================
+# Macros
+# ============================================================================
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "gdm_core"
+lef  = "build/gdm_core/views/gdm_core.lef"
+gds  = "build/gdm_core/views/gdm_core.gds"
+lib  = { slow = "build/gdm_core/views/gdm_core_slow.lib", typical = "build/gdm_core/views/gdm_core_typ.lib", fast = "build/gdm_core/views/gdm_core_fast.lib" }
+
+# ============================================================================
+# Crossings
+# ============================================================================
+# Resets, released through the synchronizers in their own domain
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["func", "mbist"]
+reason = "asynchronous reset pins, released through gdm_reset_sync"
+
+# In test mode the synchronizers are bypassed and the tester drives both resets
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["scan_shift", "scan_capture"]
+reason = "test mode bypasses the reset synchronizers; the tester changes the resets only between patterns"
+
+# Register port handshake, one level each way
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_port.request", "u_reg_port.reply"]
+reason = "request and reply levels of the four-phase handshake between reg_clk and clk"
+
+# Request words, loaded with the request and held until its reply is seen
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.access_we", "u_reg_port.access_addr", "u_reg_port.access_wdata"]
+reason = "held from the request until the reply has been seen on reg_clk; read on clk only after the synchronized request"
+
+# Read data, loaded before the reply rises and held until the request falls
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.access_rdata"]
+reason = "held while the reply is high; taken on reg_clk only after the synchronized reply"
+
+# ============================================================================
+# Scan
+# ============================================================================
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the chains are stitched by location after global placement, and the RTL ties scan_out low"
+
+# ============================================================================
+# Power
+# ============================================================================
+[power]
+workload = "test=workload"

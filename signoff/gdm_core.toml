@@ -1,0 +1,83 @@
+# ============================================================================
+# gdm_core.toml : sign-off configuration of the partition
+# ============================================================================
+include = "signoff/gdm_core.limits.toml"
+design  = "designs/gdm_core.json"
+
+[files]
+synth = "build/gdm_core/synth/gdm_core.v"
+def   = "build/gdm_core/final/gdm_core.def"
+gds   = "build/gdm_core/final/gdm_core.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/gdm_core.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc  = ["constraints/gdm_core.sdc"]
+
+[[mode]]
+name = "scan_capture"
+sdc  = ["constraints/gdm_core.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/gdm_core.sdc"]
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+# Environment of every port, as at the top
+[[timing.port]]
+name    = "*"
+modes   = ["func", "scan_shift", "scan_capture", "mbist"]
+driver  = "sg13g2_buf_2"
+load_ff = 20
+
+# Links to and from the top's registers through the channel: 60% outside
+[[timing.port]]
+name       = ["bin_*", "cfg_*", "res_*", "mbist_*"]
+modes      = ["func", "scan_shift", "scan_capture", "mbist"]
+input_pct  = [0, 60]
+output_pct = [0, 60]
+
+# Scan chains: 60% outside, as the links
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+modes      = ["func", "scan_shift", "scan_capture", "mbist"]
+input_pct  = [0, 60]
+output_pct = [0, 60]
+
+# Reset from the top's synchronizer, and the test controls: 50% outside
+[[timing.port]]
+name      = ["rst_n", "test_mode", "scan_en"]
+modes     = ["func", "scan_shift", "scan_capture", "mbist"]
+input_pct = [0, 50]
+
+# ============================================================================
+# Macros
+# ============================================================================
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# ============================================================================
+# Scan
+# ============================================================================
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the chains are stitched by location after global placement, and the RTL ties scan_out low"
+
+# ============================================================================
+# Power
+# ============================================================================
+[power]
+workload = "test=workload"
