@@ -75,12 +75,14 @@ module gdm_test_ctrl (
   // Start
   // ==========================================================================
   // mbist_mode high in the first cycle after reset gives one full run.
-  logic first_cycle;
+  // The flag resets to 0, so that a reset that is low from time zero
+  // without an edge still sets it in a two-state simulation.
+  logic started;
   logic mode_start;
   logic register_start;
   logic start_allowed;
 
-  assign mode_start     = first_cycle && mbist_mode;
+  assign mode_start     = !started && mbist_mode;
   assign start_allowed  = !busy && (core_enable == '0) && drained;
   assign register_start = start_request && start_allowed;
 
@@ -105,14 +107,14 @@ module gdm_test_ctrl (
 
   gdm_clock_gate u_gate (
     .clk         (clk),
-    .enable      (first_cycle | start_request | (state != IDLE) | (|engine_start)),
+    .enable      (!started | start_request | (state != IDLE) | (|engine_start)),
     .test_enable (test_enable),
     .gclk        (gclk)
   );
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      first_cycle  <= 1'b1;
+      started      <= 1'b0;
       state        <= IDLE;
       engine       <= '0;
       engine_start <= '0;
@@ -123,7 +125,7 @@ module gdm_test_ctrl (
       fail_bits    <= '0;
       refused      <= 1'b0;
     end else begin
-      first_cycle  <= 1'b0;
+      started      <= 1'b1;
       engine_start <= '0;
 
       case (state)
