@@ -2,8 +2,7 @@
 # Makefile : Ebro-GDM build, checks and sign-off
 # ============================================================================
 
-SHELL       := /bin/bash
-.SHELLFLAGS := -eo pipefail -c
+SHELL := /bin/bash
 
 THREADS ?= 4
 SIGNOFF ?= signoff
@@ -36,7 +35,8 @@ TOP_DEFINES  := $(call design_words,$(TOP_DESIGN),defines)
 # content_stamp FILES, WORDS
 define content_stamp
 @mkdir -p $(@D)
-@sum=$$({ cat $(1); printf '%s\n' '$(strip $(2))'; } | sha256sum | cut -d' ' -f1); \
+@set -eo pipefail; \
+  sum=$$({ cat $(1) && printf '%s\n' '$(strip $(2))'; } | sha256sum | cut -d' ' -f1); \
   if [ ! -f $@ ] || [ "$$(cat $@)" != "$$sum" ]; then echo $$sum > $@; fi
 endef
 
@@ -46,8 +46,10 @@ FORCE:
 # ============================================================================
 # Stages
 # ============================================================================
-include tools/tools.mk
+# The flow's include comes first, so that its settings (such as the
+# database for the early sign-off) hold in the rules of the tools' include.
 -include flow/flow.mk
+include tools/tools.mk
 
 .PHONY: synth synth-gdm_core synth-ebro_gdm
 synth: synth-gdm_core synth-ebro_gdm
