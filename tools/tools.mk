@@ -39,6 +39,9 @@ $(CORE_SYNTH)/inputs.sha256: FORCE
 $(CORE_SYNTH)/gdm_core.v: $(CORE_SYNTH)/inputs.sha256
 	$(call run_synthesis,gdm_core,$(CORE_RTL),$(CORE_DEFINES))
 
+# The same file by its absolute path, as the flow names it
+$(abspath $(CORE_SYNTH)/gdm_core.v): $(CORE_SYNTH)/gdm_core.v ;
+
 # Top level, with the partition as a macro
 TOP_SYNTH := build/ebro_gdm/synth
 
@@ -47,6 +50,8 @@ $(TOP_SYNTH)/inputs.sha256: FORCE
 
 $(TOP_SYNTH)/ebro_gdm.v: $(TOP_SYNTH)/inputs.sha256
 	$(call run_synthesis,ebro_gdm,$(TOP_RTL),$(TOP_DEFINES))
+
+$(abspath $(TOP_SYNTH)/ebro_gdm.v): $(TOP_SYNTH)/ebro_gdm.v ;
 
 # CORDIC iterations of the partition, each in a folder of its own
 CORDIC_SWEEP := 10 12 14
