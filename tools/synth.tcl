@@ -110,9 +110,16 @@ report_memories                      > $out_dir/$top.memories.rpt
 # Cell counts, with buffers and ties aside as sign-off counts logic cells
 set count [dict create cells 0 buffers 0 ties 0 macros 0 registers 0 latches 0 clock_gates 0]
 set found_macros {}
+set cell_area  0.0
+set macro_area 0.0
 foreach cell [get_cells *] {
   set name [get_property $cell ref_name]
   dict incr count cells
+  if {[string match sg13g2_* $name]} {
+    set cell_area [expr {$cell_area + [get_property $cell area]}]
+  } else {
+    set macro_area [expr {$macro_area + [get_property $cell area]}]
+  }
   switch -glob $name {
     sg13g2_buf_*    { dict incr count buffers }
     sg13g2_dlygate* { dict incr count buffers }
@@ -134,6 +141,8 @@ dict for {key value} $count {
   puts $handle [format "%-12s %8d" $key $value]
 }
 puts $handle [format "%-12s %8d" logic_cells $logic]
+puts $handle [format "%-12s %10.0f" cell_area $cell_area]
+puts $handle [format "%-12s %10.0f" macro_area $macro_area]
 foreach macro [lsort -index 0 $found_macros] {
   puts $handle [format "macro        %-40s %s" {*}$macro]
 }

@@ -66,13 +66,13 @@ build/gdm_core/synth-cordic-%/gdm_core.v: build/gdm_core/synth-cordic-%/inputs.s
 
 .PHONY: synth-cordic
 synth-cordic: $(foreach count,$(CORDIC_SWEEP),build/gdm_core/synth-cordic-$(count)/gdm_core.v)
-	@printf '%-12s %12s %12s %14s\n' iterations logic_cells registers "area (um2)"
+	@printf '%-12s %12s %12s %16s\n' iterations logic_cells registers "cell area (um2)"
 	@for count in $(CORDIC_SWEEP); do \
 	  folder=build/gdm_core/synth-cordic-$$count; \
-	  printf '%-12s %12s %12s %14s\n' $$count \
+	  printf '%-12s %12s %12s %16s\n' $$count \
 	    $$(awk '$$1 == "logic_cells" {print $$2}' $$folder/gdm_core.counts.rpt) \
 	    $$(awk '$$1 == "registers" {print $$2}' $$folder/gdm_core.counts.rpt) \
-	    $$(awk '/Design area/ {print $$3}' $$folder/gdm_core.area.rpt); \
+	    $$(awk '$$1 == "cell_area" {print $$2}' $$folder/gdm_core.counts.rpt); \
 	done
 
 # ============================================================================
