@@ -115,10 +115,15 @@ set macro_area 0.0
 foreach cell [get_cells *] {
   set name [get_property $cell ref_name]
   dict incr count cells
+  # a black box has no area
+  set area [get_property $cell area]
+  if {$area eq ""} {
+    set area 0.0
+  }
   if {[string match sg13g2_* $name]} {
-    set cell_area [expr {$cell_area + [get_property $cell area]}]
+    set cell_area [expr {$cell_area + $area}]
   } else {
-    set macro_area [expr {$macro_area + [get_property $cell area]}]
+    set macro_area [expr {$macro_area + $area}]
   }
   switch -glob $name {
     sg13g2_buf_*    { dict incr count buffers }
