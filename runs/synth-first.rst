@@ -1,0 +1,88 @@
+.. ============================================================================
+.. synth-first.rst : first synthesis, equivalence and early sign-off
+.. ============================================================================
+
+=====================================================
+First synthesis, equivalence and early sign-off
+=====================================================
+
+1. Run
+======
+
+Both levels were synthesized from the RTL at commit 17c578f with
+``make synth``, proved against their RTL with ``make eqcheck`` and their
+constraints were judged with the early sign-off on the synthesized
+netlists. The design descriptions were not yet in the repository, so the
+runs were given descriptions with the RTL file lists under ``build/``. The
+partition was synthesized at the RTL default of 12 CORDIC iterations.
+
+2. Synthesis
+============
+
+The counts of both levels are given in the following table, against the
+specification's planned sizes. The top level's count is of its own logic,
+with the four partitions as black boxes.
+
+=============  ===========  ========  =========  ===========  ===============  ================  =========
+Level          Logic cells  Planned   Registers  Clock gates  Cell area (um2)  Macro area (um2)  Slack
+=============  ===========  ========  =========  ===========  ===============  ================  =========
+``gdm_core``   13,448       17,000    2,256      37           223,195          393,385           +0.08 ns
+``ebro_gdm``   12,055       12,000    2,686      52           221,924          186,361           +0.08 ns
+=============  ===========  ========  =========  ===========  ===============  ================  =========
+
+Both netlists hold no latch and exactly the planned macros: two 512x64
+SRAMs in ``u_ref0`` and ``u_ref1`` and one 256x64 in ``u_hist`` in the
+partition, two 256x64 SRAMs in ``u_frame0`` and ``u_frame1`` and the four
+partitions ``u_core0`` to ``u_core3`` at the top. The sign-off's own size
+check counted the same 13,448 logic cells in the partition. The slack is
+the synthesis estimate of the layout at the slow corner, with hold not
+timed.
+
+3. Equivalence
+==============
+
+The results are given in the following table.
+
+=============  ==============================  ==========
+Level          Verdict                         Time
+=============  ==============================  ==========
+``gdm_core``   equivalent                      7 s
+``ebro_gdm``   no answer, without a reset      3 min 32 s
+``ebro_gdm``   equivalent, from both resets    5 s
+=============  ==============================  ==========
+
+The first proof of the top level ended without an answer::
+
+    Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the
+    registers was found; name the reset, which may be reg_rst_n=0, rst_n=0
+
+The register port holds its request words in registers without a reset,
+so the netlist may start in states that the RTL lacks. The top level's job
+now starts from ``rst_n`` and ``reg_rst_n`` held low, and the proof took
+5 s. The partition's proof needs no reset.
+
+The reference of the top level shows three reads that can pass the end of
+an array (``gdm_stream_out.sv`` line 109, ``gdm_test_ctrl.sv`` lines 96 and
+97). Simulation gives x there, and the proof holds for any value the netlist
+takes.
+
+4. Early sign-off
+=================
+
+Both levels reached SIGNOFF PARTIAL with no failure. Two versions of the
+constraints failed first, as given in the following table.
+
+=============================================  =============================================  ================================
+Constraint                                     Failure                                        Fix
+=============================================  =============================================  ================================
+setup false paths through the scan ports in    ``exceptions``, 2 of 4 exceptions match no     a budget of 5% of the period at
+the at-speed modes                             path in any mode (unstitched chains)           speed, and no exception
+scan port budget of 0% at speed                ``sdc``, [0, 0] ns as written (max above 0)    the same 5% budget
+=============================================  =============================================  ================================
+
+5. Not checked
+==============
+
+The crossing check needs a layout and was not run. The partition's timing
+views did not exist yet, so the early run of the top level did not judge
+paths into and out of the partitions. Hold is not timed by the synthesis.
