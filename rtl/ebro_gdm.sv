@@ -311,7 +311,7 @@ module ebro_gdm (
   // ==========================================================================
   // Alignment and bend projection
   // ==========================================================================
-  logic        intake_idle;
+  logic        align_flush;
   logic        align_empty;
   logic        group_valid;
   logic [6:0]  group_grating;
@@ -335,7 +335,7 @@ module ebro_gdm (
     .res_phase     (res_phase),
     .res_seed      (res_seed),
     .res_slope     (res_slope[0]),
-    .flush         (intake_idle),
+    .flush         (align_flush),
     .hold          (bend_busy),
     .group_valid   (group_valid),
     .group_grating (group_grating),
@@ -572,7 +572,7 @@ module ebro_gdm (
     .align_empty   (align_empty),
     .frame_idle    (frame_idle),
     .stream_idle   (stream_idle),
-    .intake_idle   (intake_idle),
+    .flush         (align_flush),
     .drained       (drained),
     .engine_start  (engine_start),
     .engine_short  (engine_short),

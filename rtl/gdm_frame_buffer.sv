@@ -311,6 +311,14 @@ module gdm_frame_buffer (
   assign word_data     = capture[flow_buffer[2]];
 
   assign send_busy = commit_pending || sending || flow_valid[0];
+
+  // the buffer being filled is never the one being read
+`ifndef SYNTHESIS
+  // verilator lint_off SYNCASYNCNET
+  assert property (@(posedge clk) disable iff (!rst_n) !(write_now && read_now && (write_buffer == send_buffer)))
+    else $error("frame buffer %0d written and read at once", send_buffer);
+  // verilator lint_on SYNCASYNCNET
+`endif
   assign idle      = !(second_pending || send_busy || (|flow_valid));
 
   // ==========================================================================

@@ -17,7 +17,7 @@ module gdm_test_ctrl (
   input  logic        align_empty,
   input  logic        frame_idle,
   input  logic        stream_idle,
-  output logic        intake_idle,
+  output logic        flush,
   output logic        drained,
 
   // engines: cores 0 to 3, then the frame buffers
@@ -50,9 +50,15 @@ module gdm_test_ctrl (
   // partition, longer than any bin takes to leave the partition as a result.
   logic       idle_gclk;
   logic [6:0] idle_count;
+  logic       intake_idle;
 
   assign intake_idle = idle_count[6];
   assign drained     = intake_idle && align_empty && frame_idle && stream_idle;
+
+  // Results still waiting for partners are cleared only with every core
+  // disabled, because a common TVALID pause seen through the stream skew
+  // can hold back one core's last result of a gate for any time.
+  assign flush = intake_idle && (core_enable == '0);
 
   gdm_clock_gate u_gate_idle (
     .clk         (clk),
