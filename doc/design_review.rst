@@ -22,14 +22,14 @@ The findings are given in the following table.
 ======  ====================================  =========  ========================================  ====================================
 ID      Failing case                          Severity   Fix or reason for none                    Covered by
 ======  ====================================  =========  ========================================  ====================================
-L1      A TVALID gap of 7 cycles after TLAST  serious    Valid bits on every stage and no stall.   +test=history (TVALID gaps of 1 to
+L1      A TVALID gap of 7 cycles after TLAST  serious    Valid bits on every stage and no stall.   +test=framing (TVALID gaps of 1 to
         (6 at 14 iterations) moves the                   The tracker's read and write-back follow  15 cycles in gates and after TLAST),
         write-back of grating 127 past 28                each result at fixed cycles and have      the partition's P0+26 assertion
         cycles, and a source that stops                  priority on the history port (sections
         never writes gratings 126 and 127.               4.1 and 5.4).
-L2      The first sweep after power-up, BIST  serious    A history-valid flag per grating,         +test=history (first and second
-        or enable unwraps against random or              cleared by rst_n, the end of BIST and     frame after reset and re-enable),
-        March content, and every later sweep             enable. The first result of a grating     +test=bist (frames after BIST)
+L2      The first sweep after power-up, BIST  serious    A history-valid flag per grating,         +test=bist (first and second frames
+        or enable unwraps against random or              cleared by rst_n, the end of BIST and     after BIST, re-enable and rst_n),
+        March content, and every later sweep             enable. The first result of a grating     +test=history (seeds)
         keeps the offset.                                with its flag clear seeds the history
                                                          (section 5.5).
 L3      With a predicted read-ahead, rst_n    serious    The word is addressed from the            +test=framing (early and late
@@ -100,8 +100,8 @@ Case    Failing case                          Severity   Fix or reason for none 
         misaligns its sweep tag for good.                join rule of Ebro-GDM interface, section  TLAST on one core, then whole
                                                          3.                                        frames)
 4       An asynchronous reset can damage the  serious    rst_n marks the reference not loaded,     +test=resets (enable refused after
-        stored reference while it is still               and the enable is refused until it is     rst_n until the mark is set)
-        treated as loaded.                               marked loaded again (section 6.2).
+        stored reference while it is still               and the enable is refused until it is     rst_n), +test=registers (an unmarked
+        treated as loaded.                               marked loaded again (section 6.2).        reference clears the enable)
 5       After a register-domain reset an old  serious    The clk side cancels a request when its   +test=resets (reg_rst_n in each
         held request can answer a new one.               level falls, and the reg_clk side waits   cycle of a transfer, then a request
                                                          for the clk side's acknowledge to fall    right after release)
