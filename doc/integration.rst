@@ -22,7 +22,7 @@ design specification*.
 2. Hand-off views
 =================
 
-The views of the following table are built by ``make`` from the signed-off
+The views of the following table are built by ``make`` from the final
 databases of both levels.
 
 ==========  ==================================================  ================================
