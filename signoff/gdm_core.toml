@@ -77,6 +77,16 @@ stage  = "layout"
 reason = "the chains are stitched by location after global placement, and the RTL ties scan_out low"
 
 # ============================================================================
+# Structure
+# ============================================================================
+# The partition has no test logic of its own, since its reset comes released
+# from the top and its clock gates take scan_en
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "kept for the partition's port list and pin plan; no logic of the partition depends on test mode"
+
+# ============================================================================
 # Power
 # ============================================================================
 [power]
