@@ -80,13 +80,31 @@ module gdm_frame_buffer (
   // a run cut short by a BIST start is dropped
   assign abandon = bist_busy && run_valid;
 
+  logic [1:0] drops_now;
+  logic       drops_gclk;
+
   always_comb begin
-    drops = 2'd0;
+    drops_now = 2'd0;
     if (abandon || interrupted) begin
-      drops = 2'd1;
+      drops_now = 2'd1;
     end
     if (run_end && !commit) begin
-      drops = drops + 2'd1;
+      drops_now = drops_now + 2'd1;
+    end
+  end
+
+  gdm_clock_gate u_gate_drops (
+    .clk         (clk),
+    .enable      (frame_valid | abandon | (|drops)),
+    .test_enable (test_enable),
+    .gclk        (drops_gclk)
+  );
+
+  always_ff @(posedge drops_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      drops <= '0;
+    end else begin
+      drops <= drops_now;
     end
   end
 

@@ -147,7 +147,23 @@ module gdm_stream_out (
     end
   end
 
-  assign frame_sent = pop && m_axis_tlast;
+  // frame count event, registered off the TREADY path
+  logic sent_gclk;
+
+  gdm_clock_gate u_gate_sent (
+    .clk         (clk),
+    .enable      (pop | frame_sent),
+    .test_enable (test_enable),
+    .gclk        (sent_gclk)
+  );
+
+  always_ff @(posedge sent_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_sent <= 1'b0;
+    end else begin
+      frame_sent <= pop && m_axis_tlast;
+    end
+  end
   assign idle       = !m_axis_tvalid && (skid_count == '0) && !word_valid;
 
 endmodule
