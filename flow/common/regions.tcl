@@ -13,10 +13,13 @@ set ::edge_margin    15.12
 set ::spine_planned  320.0
 
 # Partition
+# The reference channel carries the buses of both SRAMs to its east end.
+# At 60 um its rows overflowed the global route, at 100 um they do not, and
+# the outline stays the same because the channel's rows count as free area.
 set ::utilization    0.52
 set ::allowance      1.15
 set ::macro_halo     10.0
-set ::ref_channel    60.0
+set ::ref_channel    100.0
 set ::column_gap     10.0
 set ::strip_min      60.0
 

@@ -14,12 +14,16 @@ export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/gdm_core/synth/gdm_core.v
 export SDC_FILE            ?= $(DESIGN_DIR)/flow.sdc
 
 # SRAM views
-SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+# Timing views come from the kit itself, as in synthesis and sign-off: the
+# flow platform's copies limit A_DOUT to 6.4e-14 pF, a unit slip for the
+# kit's 0.064 pF, and the repairs then buffer every read data pin.
+SRAMS     = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+SRAM_LIBS = $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 export ADDITIONAL_LEFS      = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lef/$(m).lef)
 export ADDITIONAL_GDS       = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/gds/$(m).gds)
-export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
-export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
-export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAMS),$(SRAM_LIBS)/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_LIBS)/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAMS),$(SRAM_LIBS)/$(m)_typ_1p20V_25C.lib)
 export ADDITIONAL_LIBS      = $(ADDITIONAL_TYP_LIBS)
 
 # Corners
