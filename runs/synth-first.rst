@@ -80,9 +80,35 @@ the at-speed modes                             path in any mode (unstitched chai
 scan port budget of 0% at speed                ``sdc``, [0, 0] ns as written (max above 0)    the same 5% budget
 =============================================  =============================================  ================================
 
-5. Not checked
+5. Checks on scratch layouts
+============================
+
+The crossing and register checks of sign-off need a database, so they were
+run with ``--only`` on two scratch databases under ``build/``: the
+partition after the flow's global placement and legalization, with its
+scan chains stitched, and the synthesized top level on an empty floorplan,
+with timing views written from that placed partition. The results are
+given in the following table.
+
+=============  =============  ========================================================
+Level          Check          Result
+=============  =============  ========================================================
+``gdm_core``   ``structure``  pass, once ``test_mode`` was listed as an unread input
+``gdm_core``   ``crossings``  pass, no crossing
+``gdm_core``   ``equiv``      pass, placed netlist against the synthesized one, 6 s
+``gdm_core``   ``rtl``        pass, 104 of 7,720 points (multiplier products) on
+                              20,000 random cycles, 114 s
+``ebro_gdm``   ``crossings``  pass, 1,203 crossings under the five entries
+``ebro_gdm``   ``structure``  fails on ``scan_in[10:8]`` and ``scan_out[10:8]``, which
+                              the top's chains will use once they are stitched
+=============  =============  ========================================================
+
+The equivalence check of the placed partition's netlist against the RTL
+(``make eqcheck-netlist``) passed in 7 s.
+
+6. Not checked
 ==============
 
-The crossing check needs a layout and was not run. The partition's timing
-views did not exist yet, so the early run of the top level did not judge
-paths into and out of the partitions. Hold is not timed by the synthesis.
+The early run of the top level had no timing views of the partition, so
+paths into and out of the partitions were not judged there. Hold is not
+timed by the synthesis.
