@@ -423,10 +423,22 @@ module gdm_core
     $error("history write-back later than P0+26");
   end
 
+  // A reset or BIST inside the window empties the pipeline, so the check
+  // starts only once both have stayed away for the whole window.
+  logic [HISTORY_LATENCY-1:0] quiet_history;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quiet_history <= '0;
+    end else begin
+      quiet_history <= {quiet_history[HISTORY_LATENCY-2:0], !bist_busy};
+    end
+  end
+
   // verilator lint_off TICKCOUNT
   // verilator lint_off SYNCASYNCNET
   always_ff @(posedge clk) begin
-    assert (!(rst_n && !bist_busy && ($past(read_gate_end, HISTORY_LATENCY - 1) === 1'b1))
+    assert (!(rst_n && (&quiet_history) && ($past(read_gate_end, HISTORY_LATENCY - 1) === 1'b1))
             || (hist_men && hist_wen && (hist_bm == '1)
                 && (hist_addr == {$past(read_index[BIN_BITS-1:POSITION_BITS], HISTORY_LATENCY - 1), 1'b0})))
       else $error("history write-back of a gate not at P0+%0d", HISTORY_LATENCY);
