@@ -71,7 +71,7 @@ define flow_route_estimate
 . $(call flow_views,$(1)) && ODB_FILE=$(call flow_results,$(1))/$(2).odb \
   REPORT_FILE=$(call flow_work,$(1))/$(2).congestion.rpt \
   FASTROUTE_TCL=$(FLOW_DIR)/common/fastroute.tcl \
-  MIN_ROUTING_LAYER=$$MIN_ROUTING_LAYER MAX_ROUTING_LAYER=$$MAX_ROUTING_LAYER \
+  MIN_ROUTING_LAYER=$$MIN_ROUTING_LAYER MAX_ROUTING_LAYER=$$MAX_ROUTING_LAYER DESIGN_NAME=$(1) \
   $(or $(OPENROAD_EXE),$(FLOW_VIEWER)) -no_init -threads $(FLOW_CORES) -exit \
   $(FLOW_DIR)/common/route_estimate.tcl > $(call flow_work,$(1))/$(2).route.log 2>&1
 grep -A9 'Final congestion report' $(call flow_work,$(1))/$(2).route.log
@@ -124,6 +124,9 @@ $(eval $(call flow_views_rule,gdm_core))
 GDM_CORE_INPUTS := $(GDM_CORE_RESULTS)/1_2_yosys.v $(GDM_CORE_RESULTS)/1_2_yosys.sdc \
                    $(call flow_views,gdm_core)
 
+$(GDM_CORE_RESULTS)/3_place.odb: $(GDM_CORE_INPUTS)
+	$(call flow_orfs,gdm_core) place
+
 .PHONY: floorplan-gdm_core place-gdm_core ci-gdm_core picture-gdm_core abstract-gdm_core
 
 floorplan-gdm_core: $(GDM_CORE_INPUTS)
@@ -150,10 +153,46 @@ picture-gdm_core: $(call flow_views,gdm_core)
 
 # Abstract of the placed partition for the top level: LEF and one timing
 # view per corner, each written in a session of its own
-abstract-gdm_core: $(call flow_views,gdm_core)
+abstract-gdm_core: $(GDM_CORE_RESULTS)/gdm_core.lef
+
+$(GDM_CORE_RESULTS)/gdm_core.lef: $(GDM_CORE_RESULTS)/3_place.odb
 	. $(call flow_views,gdm_core) && for corner in slow fast; do \
 	  libs=$${corner^^}_LIB_FILES; \
 	  CORNER=$$corner LIB_FILES="$${!libs}" ODB_FILE=$(GDM_CORE_RESULTS)/3_place.odb \
 	  OUTPUT_DIR=$(GDM_CORE_RESULTS) VIEWS_SDC=$(FLOW_ROOT)/constraints/gdm_core_views.sdc \
 	  $(or $(OPENROAD_EXE),$(FLOW_VIEWER)) -no_init -exit $(FLOW_DIR)/common/abstract.tcl || exit 1; \
 	done
+
+# ----------------------------------------------------------------------------
+# Top level
+# ----------------------------------------------------------------------------
+
+EBRO_GDM_RESULTS := $(call flow_results,ebro_gdm)
+
+$(EBRO_GDM_RESULTS)/1_2_yosys.v: $(EBRO_GDM_NETLIST)
+	mkdir -p $(dir $@)
+	rm -f $(EBRO_GDM_RESULTS)/[1-6]_*
+	cp $< $@
+
+$(EBRO_GDM_RESULTS)/1_2_yosys.sdc: $(EBRO_GDM_SDC) $(EBRO_GDM_RESULTS)/1_2_yosys.v
+	cp $< $@
+
+$(eval $(call flow_views_rule,ebro_gdm))
+
+EBRO_GDM_INPUTS := $(EBRO_GDM_RESULTS)/1_2_yosys.v $(EBRO_GDM_RESULTS)/1_2_yosys.sdc \
+                   $(call flow_views,ebro_gdm) $(GDM_CORE_RESULTS)/gdm_core.lef
+
+.PHONY: floorplan-ebro_gdm place-ebro_gdm picture-ebro_gdm
+
+floorplan-ebro_gdm: $(EBRO_GDM_INPUTS)
+	$(call flow_orfs,ebro_gdm) floorplan
+	$(call flow_write_def,ebro_gdm,2_floorplan)
+
+place-ebro_gdm: $(EBRO_GDM_INPUTS)
+	$(call flow_orfs,ebro_gdm) place
+	$(call flow_write_def,ebro_gdm,3_place)
+	$(call flow_report_modes,ebro_gdm,3_place)
+	$(call flow_route_estimate,ebro_gdm,3_place)
+
+picture-ebro_gdm: $(call flow_views,ebro_gdm)
+	$(call flow_picture,ebro_gdm,3_place,place,1000)

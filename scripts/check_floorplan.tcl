@@ -47,7 +47,7 @@ set utilization_band   2.0
 set allowance [expr {$::env(STAGE) == "place" ? 1.15 : 1.0}]
 set utilization_low  [expr {$utilization_target / $allowance - $utilization_band}]
 set utilization_high [expr {$utilization_target + $utilization_band}]
-set halo_target 10.0
+set halo_targets {gdm_core 2.0 * 10.0}
 set chain_limit 1300
 
 if { $::env(LEVEL) == "gdm_core" } {
@@ -131,6 +131,11 @@ foreach inst $macros {
   }
   set widths [list [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]]
   set smallest [um [tcl::mathfunc::min {*}$widths]]
+  foreach {master halo_target} $halo_targets {
+    if { [string match $master [[$inst getMaster] getName]] } {
+      break
+    }
+  }
   result [expr {$smallest >= $halo_target - 1e-6}] halo \
     [format "%s %.2f um, target %.2f" [$inst getName] $smallest $halo_target]
   lappend halo_boxes [list [$inst getName] \
@@ -159,6 +164,37 @@ foreach inst [$block getInsts] {
   }
 }
 result [expr {$intruders == 0}] keepout "$intruders cells inside macro keep-outs"
+
+# ----------------------------------------------------------------------------
+# Top-level outline: ratio, margins and central channels
+# ----------------------------------------------------------------------------
+
+if { $::env(LEVEL) == "ebro_gdm" } {
+  set die_width  [um [$die dx]]
+  set die_height [um [$die dy]]
+  result [expr {abs($die_width / $die_height - 1.6) <= 0.005}] outline \
+    [format "%.2f x %.2f um, %.4f:1, target 1.6:1" $die_width $die_height [expr {$die_width / $die_height}]]
+
+  foreach name {u_core0 u_core1 u_core2 u_core3} {
+    set box [[$block findInst $name] getBBox]
+    set region($name) [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  }
+  lassign $region(u_core0) sw_x0 sw_y0 sw_x1 sw_y1
+  lassign $region(u_core1) nw_x0 nw_y0 nw_x1 nw_y1
+  lassign $region(u_core2) ne_x0 ne_y0 ne_x1 ne_y1
+  lassign $region(u_core3) se_x0 se_y0 se_x1 se_y1
+  foreach {item value low high} [list \
+    west_margin    $sw_x0                        59.99 60.01 \
+    east_margin    [expr {$die_width - $se_x1}]  39.99 40.49 \
+    south_margin   $sw_y0                        14.99 15.25 \
+    north_margin   [expr {$die_height - $nw_y1}] 14.99 15.25 \
+    south_channel  [expr {$se_x0 - $sw_x1}]      0.0   25.0  \
+    north_channel  [expr {$ne_x0 - $nw_x1}]      0.0   25.0  \
+    spine          [expr {$nw_y0 - $sw_y1}]      317.56 400.0] {
+    result [expr {$value >= $low && $value <= $high}] $item \
+      [format "%.2f um, target %.2f to %.2f" $value $low $high]
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Utilization: cell area over the rows, which exclude macros and halos
@@ -240,6 +276,25 @@ foreach bterm [$block getBTerms] {
   }
 }
 result [expr {$misplaced == 0}] pin_edges "$misplaced signal pins off their edge"
+
+# Bins of core k enter beside the rows of u_core<k>
+if { $::env(LEVEL) == "ebro_gdm" } {
+  set astray 0
+  foreach bterm [$block getBTerms] {
+    if { ![regexp {^s([0-3])_axis_} [$bterm getName] -> core] } {
+      continue
+    }
+    set row [[$block findInst u_core$core] getBBox]
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if { [$box yMin] < [$row yMin] || [$box yMax] > [$row yMax] } {
+          incr astray
+        }
+      }
+    }
+  }
+  result [expr {$astray == 0}] bin_rows "$astray bin pins beside another partition's rows"
+}
 result [expr {$high_pins == 0}] pin_layers "$high_pins pin shapes above $top_layer"
 if { $::env(LEVEL) == "gdm_core" } {
   result [expr {$supply_pins > 0}] supply_pins "$supply_pins supply pin shapes on TopMetal1"
@@ -311,7 +366,19 @@ proc chain_sinks { net } {
   return $found
 }
 
-set first_stage_patterns {*sync*stage1*}
+set first_stage_patterns {*.stage1$*}
+
+# Chain lengths of a hardened partition, from its own stitching
+set partition_chain 0
+if { [info exists ::env(PARTITION_CHAINS)] } {
+  set handle [open $::env(PARTITION_CHAINS)]
+  foreach line [split [read $handle] "\n"] {
+    if { [llength $line] == 2 } {
+      set partition_chain [expr {max($partition_chain, [lindex $line 1])}]
+    }
+  }
+  close $handle
+}
 set chains 0
 set stitched {}
 set longest 0
@@ -346,6 +413,7 @@ foreach name [lsort -dictionary $scan_inputs] {
     if { $kind == "block" } {
       set out [$object findITerm [string map {scan_in scan_out} $pin]]
       lappend through "[$object getName]/$pin"
+      incr length $partition_chain
       set net [$out getNet]
       continue
     }

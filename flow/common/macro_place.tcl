@@ -20,9 +20,9 @@ proc find_macro { master_pattern name_pattern } {
   return [lindex $found 0]
 }
 
-proc place_at { inst x y orientation } {
+proc place_at { inst x y orientation { halo_um 0 } } {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
-  set halo [ord::microns_to_dbu $::macro_halo]
+  set halo [ord::microns_to_dbu [expr {$halo_um > 0 ? $halo_um : $::macro_halo}]]
   odb::dbBox_create $inst $halo $halo $halo $halo
 }
 
@@ -74,10 +74,10 @@ if { $::env(DESIGN_NAME) == "gdm_core" } {
   set south_y $::edge_margin
   set north_y [expr {$die_height - $::edge_margin - $height}]
 
-  place_at $core1 $west_x $north_y R0
-  place_at $core2 $east_x $north_y MY
-  place_at $core0 $west_x $south_y MX
-  place_at $core3 $east_x $south_y R180
+  place_at $core1 $west_x $north_y R0 $::partition_halo
+  place_at $core2 $east_x $north_y MY $::partition_halo
+  place_at $core0 $west_x $south_y MX $::partition_halo
+  place_at $core3 $east_x $south_y R180 $::partition_halo
 
   # Frame SRAMs face each other at the east end of the spine
   set frame0 [find_macro RM_IHPSG13_1P_256x64* *frame0*]

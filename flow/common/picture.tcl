@@ -9,7 +9,8 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(DEF_FILE)
 
-# Cells, macros and the upper grid; rails and signal wires would hide them
+# Cells, macros and the TopMetal1 straps; rails, wires and the TopMetal2
+# straps of the top level would hide them
 save_image -width $::env(IMAGE_WIDTH) \
   -display_option {Nets/Signal false} \
   -display_option {Nets/Clock false} \
@@ -17,4 +18,5 @@ save_image -width $::env(IMAGE_WIDTH) \
   -display_option {Layers/Metal2 false} \
   -display_option {Layers/Metal3 false} \
   -display_option {Layers/Metal4 false} \
+  -display_option {Layers/TopMetal2 false} \
   $::env(IMAGE_FILE)

@@ -61,4 +61,42 @@ if { $::env(DESIGN_NAME) == "gdm_core" } {
     pin_group bottom $start $pitch {*}$group
     set x [expr {$start - 2 * $pitch}]
   }
+
+# ----------------------------------------------------------------------------
+# Top level: bins west, stream east, register port and test south
+# ----------------------------------------------------------------------------
+
+# Bins enter next to the rows of their partitions, nearest the spine; the
+# stream leaves at the frame SRAMs' channel, the register port at the mouth
+# of the south channel, and clock and test pins sit at the SW corner.
+} else {
+  set pitch 1.92
+  set north [[$block findInst u_core1] getBBox]
+  set south [[$block findInst u_core0] getBBox]
+  set spine_low  [ord::dbu_to_microns [$south yMax]]
+  set spine_high [ord::dbu_to_microns [$north yMin]]
+
+  set y $spine_high
+  foreach core {1 2} {
+    set y [expr {[pin_group left $y $pitch s${core}_axis_*] + 2 * $pitch}]
+  }
+  set y $spine_low
+  foreach core {0 3} {
+    set count [llength [ports_of s${core}_axis_*]]
+    set y [expr {$y - $count * $pitch}]
+    pin_group left $y $pitch s${core}_axis_*
+    set y [expr {$y - 2 * $pitch}]
+  }
+
+  set count [llength [ports_of m_axis_*]]
+  pin_group right [expr {($spine_low + $spine_high - $count * $pitch) / 2}] $pitch m_axis_*
+
+  set channel_middle [expr {[ord::dbu_to_microns [$south xMax]] + $::center_channel / 2}]
+  set register_pitch 0.72
+  set count [llength [ports_of reg_req reg_we reg_addr* reg_wdata* reg_ack reg_rdata*]]
+  pin_group bottom [expr {$channel_middle - $count * $register_pitch / 2}] $register_pitch \
+    reg_req reg_we reg_addr* reg_wdata* reg_ack reg_rdata*
+
+  set x [pin_group bottom 2.0 $pitch clk rst_n reg_clk reg_rst_n]
+  pin_group bottom $x 1.44 test_mode scan_en scan_in* scan_out* mbist_*
 }

@@ -23,5 +23,9 @@ set ::ref_channel    100.0
 set ::column_gap     10.0
 set ::strip_min      60.0
 
+# Top level: the partitions keep the cells of the top level only off their
+# edges, so that the central channel keeps rows and supply straps
+set ::partition_halo 2.0
+
 # Frame SRAMs at the east end of the spine
 set ::frame_channel  60.0

@@ -6,18 +6,20 @@ source [file join [file dirname [info script]] scan_cells.tcl]
 
 set block [ord::get_db_block]
 
-# Chains of each clock domain, by scan port index
+# Chains of the level's own flip-flops, by clock domain and scan port
 if { $::env(DESIGN_NAME) == "gdm_core" } {
   set chains_of {clk {0 1}}
 } else {
   set chains_of {clk {8 9} reg_clk {10}}
 }
+set ::chain_limit 1300
 
-# Synchronizer first stages, which must not end a chain
-set first_stage_patterns {*sync*stage1*}
+# Synchronizer first stages, which must not end a chain: the register
+# name of the synchronizer wrappers
+set ::first_stage_patterns {*.stage1$*}
 
 # The chains follow a serpentine over bands of this height
-set band [ord::microns_to_dbu 30.0]
+set ::band [ord::microns_to_dbu 30.0]
 
 # ----------------------------------------------------------------------------
 # Locations
@@ -89,16 +91,21 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
-# Order and stitch
+# Stitching
 # ----------------------------------------------------------------------------
 
-proc serpentine_key { inst } {
-  lassign [$inst getLocation] x y
-  set row [expr {$y / $::band}]
-  if { $row % 2 } {
-    set x [expr {-$x}]
+proc serpentine { flops } {
+  set keyed {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $::band}]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
   }
-  return [list $row $x]
+  set ordered {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $entry 2]
+  }
+  return $ordered
 }
 
 proc port_net { name } {
@@ -143,38 +150,109 @@ proc drive_port { name net } {
   }
 }
 
-set ::band $band
-foreach {domain indices} $chains_of {
-  set flops [dict get $flops_of $domain]
-  set keyed {}
+# Chains the flip-flops from a net onwards and returns the last Q net; a
+# synchronizer's first stage is moved off the end of the chain first
+proc stitch { flops net } {
+  set last [lindex $flops end]
+  foreach pattern $::first_stage_patterns {
+    if { [string match $pattern [$last getName]] && [llength $flops] > 1 } {
+      set flops [linsert [lrange $flops 0 end-1] end-1 $last]
+    }
+  }
   foreach inst $flops {
-    lappend keyed [list {*}[serpentine_key $inst] $inst]
+    [$inst findITerm SCD] connect $net
+    set net [output_net $inst]
   }
-  set ordered {}
-  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend ordered [lindex $entry 2]
+  return $net
+}
+
+# ----------------------------------------------------------------------------
+# Chains through the partitions (top level)
+# ----------------------------------------------------------------------------
+
+# Each scan input that reaches a partition's scan input takes its share of
+# the top level's own clk flip-flops ahead of the partition, so that all
+# chains on clk come out near the same length.
+set through {}
+foreach bterm [$block getBTerms] {
+  if { ![string match scan_in* [$bterm getName]] || [$bterm getNet] == "NULL" } {
+    continue
   }
-
-  set count  [llength $indices]
-  set length [expr {int(ceil([llength $ordered] / double($count)))}]
-  foreach index $indices {
-    set chain  [lrange $ordered 0 [expr {$length - 1}]]
-    set ordered [lrange $ordered $length end]
-
-    # Move a synchronizer's first stage off the end of the chain
-    set last [lindex $chain end]
-    foreach pattern $first_stage_patterns {
-      if { [string match $pattern [$last getName]] && [llength $chain] > 1 } {
-        set chain [linsert [lrange $chain 0 end-1] end-1 $last]
-      }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if { [string match BLOCK* [[[$iterm getInst] getMaster] getType]] } {
+      lappend through [list [$bterm getName] $iterm]
     }
-
-    set net [port_net scan_in\[$index\]]
-    foreach inst $chain {
-      [$inst findITerm SCD] connect $net
-      set net [output_net $inst]
-    }
-    drive_port scan_out\[$index\] $net
-    utl::report "Scan chain $index ($domain): [llength $chain] flip-flops"
   }
 }
+
+if { [llength $through] > 0 } {
+  set partition_length 0
+  set chains_file [open $::env(PARTITION_CHAINS)]
+  foreach line [split [read $chains_file] "\n"] {
+    if { [llength $line] == 2 } {
+      set partition_length [expr {max($partition_length, [lindex $line 1])}]
+    }
+  }
+  close $chains_file
+
+  set own [dict get $flops_of clk]
+  set chain_count [expr {[llength $through] + [llength [dict get $chains_of clk]]}]
+  set length [expr {int(ceil(([llength $through] * $partition_length + [llength $own]) \
+                              / double($chain_count)))}]
+  set share [expr {max(0, $length - $partition_length)}]
+
+  foreach entry [lsort -dictionary -index 0 $through] {
+    lassign $entry port pin
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set keyed {}
+    foreach inst $own {
+      lassign [$inst getLocation] x y
+      lappend keyed [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $inst]
+    }
+    set nearest {}
+    set rest {}
+    foreach candidate [lsort -integer -index 0 $keyed] {
+      if { [llength $nearest] < $share } {
+        lappend nearest [lindex $candidate 1]
+      } else {
+        lappend rest [lindex $candidate 1]
+      }
+    }
+    set own $rest
+
+    set net [port_net $port]
+    $pin disconnect
+    if { [llength $nearest] > 0 } {
+      set net [stitch [serpentine $nearest] $net]
+    }
+    $pin connect $net
+    utl::report "Scan chain [string range $port 8 end-1] (clk): [llength $nearest] flip-flops\
+                 and [[$pin getInst] getName]/[[$pin getMTerm] getName]"
+  }
+  dict set flops_of clk $own
+}
+
+# ----------------------------------------------------------------------------
+# Chains of the level's own flip-flops
+# ----------------------------------------------------------------------------
+
+set report {}
+foreach {domain indices} $chains_of {
+  set ordered [serpentine [dict get $flops_of $domain]]
+  set length [expr {int(ceil([llength $ordered] / double([llength $indices])))}]
+  foreach index $indices {
+    set chain   [lrange $ordered 0 [expr {$length - 1}]]
+    set ordered [lrange $ordered $length end]
+    drive_port scan_out\[$index\] [stitch $chain [port_net scan_in\[$index\]]]
+    utl::report "Scan chain $index ($domain): [llength $chain] flip-flops"
+    lappend report "$index [llength $chain]"
+    if { [llength $chain] > $::chain_limit } {
+      utl::warn FLW 953 "scan_stitch: chain $index holds more than $::chain_limit flip-flops"
+    }
+  }
+}
+
+# Chain lengths for the level above
+set chains_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
+puts $chains_file [join $report "\n"]
+close $chains_file

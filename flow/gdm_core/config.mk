@@ -30,11 +30,12 @@ export ADDITIONAL_LIBS      = $(ADDITIONAL_TYP_LIBS)
 export CORNERS = slow fast
 
 # Floorplan: outline from cell area, tracks, routing layers
-export PRE_FLOORPLAN_TCL  = $(COMMON_DIR)/floorplan.tcl
-export MAKE_TRACKS        = $(COMMON_DIR)/tracks.tcl
-export FASTROUTE_TCL      = $(COMMON_DIR)/fastroute.tcl
-export MIN_ROUTING_LAYER  = Metal2
-export MAX_ROUTING_LAYER  = Metal5
+export PRE_FLOORPLAN_TCL    = $(COMMON_DIR)/floorplan.tcl
+export MAKE_TRACKS          = $(COMMON_DIR)/tracks.tcl
+export FASTROUTE_TCL        = $(COMMON_DIR)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/fastroute.tcl
+export MIN_ROUTING_LAYER    = Metal2
+export MAX_ROUTING_LAYER    = Metal5
 
 # Floorplan: scan flip-flops
 export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_replace.tcl

@@ -1,0 +1,64 @@
+# ============================================================================
+# supply_taps.tcl : supply taps of the top level on TopMetal2
+# ============================================================================
+
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+set layer [$tech findLayer TopMetal2]
+set die   [$block getDieArea]
+set width [$die dx]
+
+# Five taps per rail, staggered: VDD three on the north edge and two on the
+# south edge, VSS the other way round. Each tap is a pin on the rail's
+# TopMetal2 strap nearest that edge.
+set taps {
+  VDD north {0.1667 0.5 0.8333}
+  VDD south {0.3333 0.6667}
+  VSS north {0.3333 0.6667}
+  VSS south {0.1667 0.5 0.8333}
+}
+set tap_length [ord::microns_to_dbu 30.0]
+
+foreach {name edge fractions} $taps {
+  set net [$block findNet $name]
+
+  # Strap of this rail nearest the edge
+  set strap ""
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if { [$box getTechLayer] != $layer || [$box dx] < $width / 2 } {
+        continue
+      }
+      if { $strap == "" ||
+           ($edge == "north" && [$box yMax] > [$strap yMax]) ||
+           ($edge == "south" && [$box yMin] < [$strap yMin]) } {
+        set strap $box
+      }
+    }
+  }
+  if { $strap == "" } {
+    utl::error FLW 961 "supply_taps: no TopMetal2 strap of $name"
+  }
+
+  # The grid's own pins at the strap ends give way to the taps
+  set bterm [$block findBTerm $name]
+  if { $bterm != "NULL" } {
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+  } else {
+    set bterm [odb::dbBTerm_create $net $name]
+    $bterm setIoType INOUT
+    $bterm setSigType [$net getSigType]
+    $bterm setSpecial
+  }
+  foreach fraction $fractions {
+    set x [expr {int($fraction * $width)}]
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin $layer [expr {$x - $tap_length / 2}] [$strap yMin] \
+      [expr {$x + $tap_length / 2}] [$strap yMax]
+    $pin setPlacementStatus FIRM
+    utl::report [format "Supply tap %s %s at x %.1f um, y %.1f um" $name $edge \
+      [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr {([$strap yMin] + [$strap yMax]) / 2}]]]
+  }
+}

@@ -1,0 +1,68 @@
+# ============================================================================
+# config.mk : flow settings of the top level ebro_gdm
+# ============================================================================
+
+# Design
+export DESIGN_NAME     = ebro_gdm
+export DESIGN_NICKNAME = ebro_gdm
+export PLATFORM        = ihp-sg13g2
+export PROJECT_DIR    ?= $(abspath $(DESIGN_DIR)/../..)
+export FLOW_WORK      ?= $(PROJECT_DIR)/build
+export COMMON_DIR      = $(PROJECT_DIR)/flow/common
+
+# Netlist and constraints from synthesis
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/ebro_gdm/synth/ebro_gdm.v
+export SDC_FILE            ?= $(DESIGN_DIR)/flow.sdc
+
+# Partition abstract, from the placed partition
+PARTITION = $(FLOW_WORK)/gdm_core/flow/results/ihp-sg13g2/gdm_core/base
+
+# Frame SRAM and partition views
+# SRAM timing views come from the kit itself, as in the partition.
+SRAM      = RM_IHPSG13_1P_256x64_c2_bm_bist
+SRAM_LIBS = $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/$(SRAM).lef $(PARTITION)/gdm_core.lef
+export ADDITIONAL_GDS       = $(PLATFORM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_LIBS)/$(SRAM)_slow_1p08V_125C.lib $(PARTITION)/gdm_core_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_LIBS)/$(SRAM)_fast_1p32V_m55C.lib $(PARTITION)/gdm_core_fast.lib
+export ADDITIONAL_TYP_LIBS  = $(SRAM_LIBS)/$(SRAM)_typ_1p20V_25C.lib $(PARTITION)/gdm_core_slow.lib
+export ADDITIONAL_LIBS      = $(ADDITIONAL_TYP_LIBS)
+
+# Corners
+export CORNERS = slow fast
+
+# Floorplan: outline from the partition, tracks, routing layers
+export PRE_FLOORPLAN_TCL    = $(COMMON_DIR)/floorplan.tcl
+export MAKE_TRACKS          = $(COMMON_DIR)/tracks.tcl
+export FASTROUTE_TCL        = $(COMMON_DIR)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/fastroute.tcl
+export MIN_ROUTING_LAYER    = Metal2
+export MAX_ROUTING_LAYER    = TopMetal1
+
+# Floorplan: scan flip-flops
+export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_replace.tcl
+
+# Macro placement, rows and grid
+export MACRO_PLACEMENT_TCL = $(COMMON_DIR)/macro_place.tcl
+export MACRO_PLACE_HALO    = 10 10
+export TAPCELL_TCL         = $(COMMON_DIR)/tapcell.tcl
+export PDN_TCL             = $(COMMON_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(COMMON_DIR)/supply_taps.tcl
+
+# Placement: chains after the first pass, then pins
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
+export PARTITION_CHAINS              = $(PARTITION)/scan_chains.txt
+export PRE_IO_PLACEMENT_TCL          = $(COMMON_DIR)/pins.tcl
+export IO_PLACER_H                   = Metal3 Metal5
+export IO_PLACER_V                   = Metal2 Metal4
+export PLACE_DENSITY                 = 0.65
+
+# Clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+
+# Repair
+export HOLD_SLACK_MARGIN = 0.1
+
+# Fill without decap cells
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
