@@ -1,0 +1,99 @@
+{
+  "top": "ebro_gdm",
+  "files": [
+    "rtl/gdm_pkg.sv",
+    "rtl/gdm_sync.sv",
+    "rtl/gdm_reset_sync.sv",
+    "rtl/gdm_clock_gate.sv",
+    "rtl/gdm_sram_512x64.sv",
+    "rtl/gdm_sram_256x64.sv",
+    "rtl/gdm_mbist.sv",
+    "rtl/gdm_bin_in.sv",
+    "rtl/gdm_ref_store.sv",
+    "rtl/gdm_cmul.sv",
+    "rtl/gdm_cordic.sv",
+    "rtl/gdm_unwrap_fit.sv",
+    "rtl/gdm_tracker.sv",
+    "rtl/gdm_core_regs.sv",
+    "rtl/gdm_core.sv",
+    "rtl/gdm_sweep_tag.sv",
+    "rtl/gdm_bin_port.sv",
+    "rtl/gdm_align.sv",
+    "rtl/gdm_bend.sv",
+    "rtl/gdm_frame_buffer.sv",
+    "rtl/gdm_stream_out.sv",
+    "rtl/gdm_reg_port.sv",
+    "rtl/gdm_regs.sv",
+    "rtl/gdm_test_ctrl.sv",
+    "rtl/ebro_gdm.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.68,
+      "target_ns": 8.68
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 40,
+      "target_ns": 40
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "ebro_gdm_tb",
+    "files": [
+      "tb/gdm_datapath_pkg.sv",
+      "tb/gdm_scoreboard_pkg.sv",
+      "tb/gdm_stimulus_pkg.sv",
+      "tb/gdm_bin_source.sv",
+      "tb/gdm_frame_sink.sv",
+      "tb/gdm_reg_host.sv",
+      "tb/ebro_gdm_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 30,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=registers +seed=2",
+      "+test=framing +seed=3",
+      "+test=resets +seed=4",
+      "+test=backpressure +seed=5",
+      "+test=history +seed=6",
+      "+test=bist +seed=7"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/gdm_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "gdm_core"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": null,
+  "goal": {
+    "figure": "bench_sweep_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

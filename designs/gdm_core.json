@@ -1,0 +1,81 @@
+{
+  "top": "gdm_core",
+  "files": [
+    "rtl/gdm_pkg.sv",
+    "rtl/gdm_sync.sv",
+    "rtl/gdm_reset_sync.sv",
+    "rtl/gdm_clock_gate.sv",
+    "rtl/gdm_sram_512x64.sv",
+    "rtl/gdm_sram_256x64.sv",
+    "rtl/gdm_mbist.sv",
+    "rtl/gdm_bin_in.sv",
+    "rtl/gdm_ref_store.sv",
+    "rtl/gdm_cmul.sv",
+    "rtl/gdm_cordic.sv",
+    "rtl/gdm_unwrap_fit.sv",
+    "rtl/gdm_tracker.sv",
+    "rtl/gdm_core_regs.sv",
+    "rtl/gdm_core.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.68,
+      "target_ns": 8.68
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "ebro_gdm_tb",
+    "files": [
+      "rtl/gdm_sweep_tag.sv",
+      "rtl/gdm_bin_port.sv",
+      "rtl/gdm_align.sv",
+      "rtl/gdm_bend.sv",
+      "rtl/gdm_frame_buffer.sv",
+      "rtl/gdm_stream_out.sv",
+      "rtl/gdm_reg_port.sv",
+      "rtl/gdm_regs.sv",
+      "rtl/gdm_test_ctrl.sv",
+      "rtl/ebro_gdm.sv",
+      "tb/gdm_datapath_pkg.sv",
+      "tb/gdm_scoreboard_pkg.sv",
+      "tb/gdm_stimulus_pkg.sv",
+      "tb/gdm_bin_source.sv",
+      "tb/gdm_frame_sink.sv",
+      "tb/gdm_reg_host.sv",
+      "tb/ebro_gdm_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 6,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_core0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/gdm_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": null,
+  "goal": {
+    "figure": "bench_sweep_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
