@@ -18,7 +18,8 @@ from the placement, in the functional mode of ``constraints/gdm_core.sdc``
 unless a mode is named. Overflow is the global router's total over Metal2
 to Metal5, run on the placed database without a clock tree.
 
-The runs are given in the following table.
+The runs are given in the following table, in the order of their numbers
+(place-gdm_core-1 onwards) in the table of runs.
 
 ==============================  ========  ========  ========  ========  ===============
 Run                             WNS (ns)  TNS (ns)  Hold      Overflow  Max. DPL move
