@@ -25,8 +25,8 @@ EBRO_GDM_SDC     ?= $(FLOW_DIR)/ebro_gdm/flow.sdc
 # ----------------------------------------------------------------------------
 
 # The netlist and SDC are copied in by the rules below, which also clear the
-# later stages, so the flow is told they are up to date (-o) and never runs
-# its own synthesis.
+# later stages when the netlist's content changed, so the flow is told they
+# are up to date (-o) and never runs its own synthesis.
 flow_work    = $(FLOW_WORK)/$(1)/flow
 flow_results = $(call flow_work,$(1))/results/ihp-sg13g2/$(1)/base
 
@@ -113,8 +113,7 @@ GDM_CORE_RESULTS := $(call flow_results,gdm_core)
 
 $(GDM_CORE_RESULTS)/1_2_yosys.v: $(GDM_CORE_NETLIST)
 	mkdir -p $(dir $@)
-	rm -f $(GDM_CORE_RESULTS)/[1-6]_*
-	cp $< $@
+	cmp -s $< $@ || { rm -f $(GDM_CORE_RESULTS)/[1-6]_*; cp $< $@; }
 
 $(GDM_CORE_RESULTS)/1_2_yosys.sdc: $(GDM_CORE_SDC) $(GDM_CORE_RESULTS)/1_2_yosys.v
 	cp $< $@
@@ -132,6 +131,12 @@ $(GDM_CORE_RESULTS)/3_place.odb: $(GDM_CORE_INPUTS)
 floorplan-gdm_core: $(GDM_CORE_INPUTS)
 	$(call flow_orfs,gdm_core) floorplan
 	$(call flow_write_def,gdm_core,2_floorplan)
+
+$(GDM_CORE_RESULTS)/3_place.def: $(GDM_CORE_RESULTS)/3_place.odb
+	$(call flow_write_def,gdm_core,3_place)
+
+# The early sign-off reads the placed partition
+EARLY_gdm_core := $(GDM_CORE_RESULTS)/3_place.def
 
 place-gdm_core: $(GDM_CORE_INPUTS)
 	$(call flow_orfs,gdm_core) place
@@ -171,8 +176,7 @@ EBRO_GDM_RESULTS := $(call flow_results,ebro_gdm)
 
 $(EBRO_GDM_RESULTS)/1_2_yosys.v: $(EBRO_GDM_NETLIST)
 	mkdir -p $(dir $@)
-	rm -f $(EBRO_GDM_RESULTS)/[1-6]_*
-	cp $< $@
+	cmp -s $< $@ || { rm -f $(EBRO_GDM_RESULTS)/[1-6]_*; cp $< $@; }
 
 $(EBRO_GDM_RESULTS)/1_2_yosys.sdc: $(EBRO_GDM_SDC) $(EBRO_GDM_RESULTS)/1_2_yosys.v
 	cp $< $@
@@ -187,6 +191,15 @@ EBRO_GDM_INPUTS := $(EBRO_GDM_RESULTS)/1_2_yosys.v $(EBRO_GDM_RESULTS)/1_2_yosys
 floorplan-ebro_gdm: $(EBRO_GDM_INPUTS)
 	$(call flow_orfs,ebro_gdm) floorplan
 	$(call flow_write_def,ebro_gdm,2_floorplan)
+
+$(EBRO_GDM_RESULTS)/3_place.odb: $(EBRO_GDM_INPUTS)
+	$(call flow_orfs,ebro_gdm) place
+
+$(EBRO_GDM_RESULTS)/3_place.def: $(EBRO_GDM_RESULTS)/3_place.odb
+	$(call flow_write_def,ebro_gdm,3_place)
+
+# The early sign-off reads the placed top level
+EARLY_ebro_gdm := $(EBRO_GDM_RESULTS)/3_place.def
 
 place-ebro_gdm: $(EBRO_GDM_INPUTS)
 	$(call flow_orfs,ebro_gdm) place
