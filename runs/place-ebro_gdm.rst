@@ -99,6 +99,15 @@ delay but no input delay::
     Warning: There are 4 unconstrained endpoints.
       u_core0/rst_n
 
-The functional mode has none. No clock tree was built, so hold, the fast
+The functional mode has none. The early sign-off on the placed DEF
+(``make early-ebro_gdm``) passed lock, sdc, constrained and exceptions, but
+could not judge the paths through the partitions, since it reads their
+timing views from the partition's hand-off views, which do not exist yet::
+
+    note: there is no Liberty yet for gdm_core
+    (build/gdm_core/views/gdm_core_slow.lib), so its paths, unconstrained
+    endpoints and unclocked registers were not judged
+
+No clock tree was built, so hold, the fast
 corner, skew and the SRAM clock lead were not judged, and the partitions'
 views come from a placement without a tree. Detailed routing was not run.

@@ -98,7 +98,9 @@ the clock tree is sized to meet. The utilization is 49.0% of the 564,915
 um2 of rows, which is within the band from 43.2% (the 52% target less the
 15% allowance for the tree and hold cells) to 54%. The two scan chains
 hold 1,128 flip-flops each. ``make ci-gdm_core`` passed all checks in
-69 s from an empty flow folder.
+69 s from an empty flow folder, and the early sign-off on the placed DEF
+(``make early-gdm_core``) passed lock, sdc, constrained and exceptions in
+every mode (``SIGNOFF PARTIAL``, 4 passed).
 
 The floorplan check was seen to fail on a DEF in which ``u_ref1`` was
 turned from ``FS`` to ``N``::
