@@ -97,7 +97,8 @@ if { $::env(DESIGN_NAME) == "gdm_core" } {
   set height [ord::dbu_to_microns [$partition getHeight]]
   set frame_height [ord::dbu_to_microns [$frame getHeight]]
 
-  # Spine from the 1.6:1 outline; it must hold the facing frame SRAMs
+  # Spine from the 1.6:1 outline, at least as high as the facing frame SRAMs
+  # and their halos need
   set die_width  [expr {$::west_margin + 2 * $width + $::center_channel + $::east_margin}]
   set spine [expr {$die_width / $::aspect - 2 * $height - 2 * $::edge_margin}]
   set spine [snap_up $spine $row_height]
@@ -117,7 +118,8 @@ if { $::env(DESIGN_NAME) == "gdm_core" } {
   set height $die_height
 }
 
-# Die and core coincide; margins are regions of the floorplan, not a ring
+# Die and core coincide, because the margins are regions of the floorplan
+# and hold no ring
 set outline [list 0 0 [format %.3f $width] [format %.3f $height]]
 set ::env(DIE_AREA)  $outline
 set ::env(CORE_AREA) $outline

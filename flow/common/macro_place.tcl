@@ -20,9 +20,11 @@ proc find_macro { master_pattern name_pattern } {
   return [lindex $found 0]
 }
 
-proc place_at { inst x y orientation { halo_um 0 } } {
+# Fixed placement with a halo on every side, which the rows and the checks
+# read back from the database
+proc place_at { inst x y orientation halo } {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
-  set halo [ord::microns_to_dbu [expr {$halo_um > 0 ? $halo_um : $::macro_halo}]]
+  set halo [ord::microns_to_dbu $halo]
   odb::dbBox_create $inst $halo $halo $halo $halo
 }
 
@@ -53,9 +55,9 @@ if { $::env(DESIGN_NAME) == "gdm_core" } {
   set ref1_y [expr {$ref0_y - $::ref_channel - [height_of $ref1]}]
   set hist_y [expr {$ref1_y - $::column_gap - [height_of $hist]}]
 
-  place_at $ref0 0.0 $ref0_y R0
-  place_at $ref1 0.0 $ref1_y MX
-  place_at $hist 0.0 $hist_y R0
+  place_at $ref0 0.0 $ref0_y R0 $::macro_halo
+  place_at $ref1 0.0 $ref1_y MX $::macro_halo
+  place_at $hist 0.0 $hist_y R0 $::macro_halo
 
 # ----------------------------------------------------------------------------
 # Top level: partitions in a 2x2 array around the spine
@@ -86,6 +88,6 @@ if { $::env(DESIGN_NAME) == "gdm_core" } {
   set frame0_y [expr {$south_y + $height + $::macro_halo}]
   set frame1_y [expr {$north_y - $::macro_halo - [height_of $frame1]}]
 
-  place_at $frame0 $frame_x $frame0_y MX
-  place_at $frame1 $frame_x $frame1_y R0
+  place_at $frame0 $frame_x $frame0_y MX $::macro_halo
+  place_at $frame1 $frame_x $frame1_y R0 $::macro_halo
 }

@@ -5,9 +5,7 @@
 source [file join [file dirname [info script]] regions.tcl]
 
 set block [ord::get_db_block]
-set die [$block getDieArea]
-set die_width  [ord::dbu_to_microns [$die dx]]
-set die_height [ord::dbu_to_microns [$die dy]]
+set die_width [ord::dbu_to_microns [[$block getDieArea] dx]]
 
 # Port names matching any of the patterns, buses in bit order
 proc ports_of { args } {
@@ -66,7 +64,7 @@ if { $::env(DESIGN_NAME) == "gdm_core" } {
 # Top level: bins west, stream east, register port and test south
 # ----------------------------------------------------------------------------
 
-# Bins enter next to the rows of their partitions, nearest the spine; the
+# Bins enter next to the rows of their partitions, nearest the spine. The
 # stream leaves at the frame SRAMs' channel, the register port at the mouth
 # of the south channel, and clock and test pins sit at the SW corner.
 } else {

@@ -14,9 +14,9 @@ export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/gdm_core/synth/gdm_core.v
 export SDC_FILE            ?= $(DESIGN_DIR)/flow.sdc
 
 # SRAM views
-# Timing views come from the kit itself, as in synthesis and sign-off: the
-# flow platform's copies limit A_DOUT to 6.4e-14 pF, a unit slip for the
-# kit's 0.064 pF, and the repairs then buffer every read data pin.
+# Timing views come from the kit itself, as in synthesis. The flow
+# platform's copies limit A_DOUT to 6.4e-14 pF, a unit slip for the kit's
+# 0.064 pF, so the repairs would buffer every read data pin.
 SRAMS     = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 SRAM_LIBS = $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 export ADDITIONAL_LEFS      = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lef/$(m).lef)
