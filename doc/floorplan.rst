@@ -14,12 +14,12 @@ top level. Its master is the NW instance ``u_core1`` in orientation R0: the
 SRAM column stands in the outer (NW) corner, and the logic forms an L on
 the east and south sides, towards the die center. The pins lie on the
 south edge, which faces the spine, near the east end, which faces the
-central channel. All figures below come from the run *place-gdm_core* of
+central channel. All figures below come from the run place-gdm_core-5 of
 *First placements of the partition*.
 
 .. figure:: img/gdm_core_place.png
 
-   Placed partition, master orientation, north up (run place-gdm_core)
+   Placed partition, master orientation, north up (run place-gdm_core-5)
 
 1.1 Outline
 -----------
@@ -155,13 +155,13 @@ flip-flops each.
 
 The top level holds the four partitions in a 2x2 array around the spine,
 which carries the top level's own logic and, at its east end, the two
-frame SRAMs. The figures below come from the run *place-ebro_gdm* of
+frame SRAMs. The figures below come from the run place-ebro_gdm-4 of
 *First placement of the top level*, on the abstract of the placed
 partition.
 
 .. figure:: img/ebro_gdm_place.png
 
-   Placed top level, TopMetal2 straps hidden (run place-ebro_gdm)
+   Placed top level, TopMetal2 straps hidden (run place-ebro_gdm-4)
 
 2.1 Outline
 -----------
@@ -301,7 +301,7 @@ Chains      Path                       Top level     Length
 ==========  =========================  ============  =====================
 0 to 7      through ``u_core0`` to     35 each       1,163 each
             ``u_core3``, two each
-8, 9        top level, ``clk``         1,162, 1,161  1,162, 1,161
+8, 9        top level, ``clk``         1,163 each    1,163 each
 10          top level, ``reg_clk``     83            83
 ==========  =========================  ============  =====================
 

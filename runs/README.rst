@@ -31,4 +31,5 @@ place-gdm_core-5      gdm_core    placement   +0.304    0         -0.316  29    
 place-ebro_gdm-1      ebro_gdm    placement   +0.688    0         -0.153  5,690     --    --                     place-ebro_gdm.rst
 place-ebro_gdm-2      ebro_gdm    placement   +1.055    0         -0.176  430       --    --                     place-ebro_gdm.rst
 place-ebro_gdm-3      ebro_gdm    placement   +0.610    0         +0.048  185       --    280,143 + 186,361      place-ebro_gdm.rst
+place-ebro_gdm-4      ebro_gdm    placement   +0.921    0         +0.008  262       --    279,833 + 186,361      place-ebro_gdm.rst
 ====================  ==========  ==========  ========  ========  ======  ========  ====  =====================  ====================

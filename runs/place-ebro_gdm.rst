@@ -27,9 +27,12 @@ Run                                            WNS (ns)  TNS (ns)  Hold      Ove
 rows in the channels, partition's adjustments  +0.688    0         -0.153    5,690
 channels without rows, lighter adjustments     +1.055    0         -0.176    430
 east margin without rows beside partitions     +0.610    0         +0.048    185
+the same, on the top level synthesized again   +0.921    0         +0.008    262
 =============================================  ========  ========  ========  ========
 
-The last row is the committed floorplan.
+The last two rows are the committed floorplan. The last run took a netlist
+of the top level synthesized again after RTL changes (2,689 registers in
+place of 2,686).
 
 2. Central channels
 ===================
@@ -75,17 +78,19 @@ following table.
 ==================  ========  ========  ========  ========  ===============
 Mode                Period    WNS (ns)  TNS (ns)  Hold      Slack / period
 ==================  ========  ========  ========  ========  ===============
-``func``            8.680     +0.610    0         +0.048    +7.0 %
-``scan_shift``      50.000    +20.090   0         +0.048    +40.2 %
-``scan_capture``    8.680     +0.610    0         +0.048    +7.0 %
-``mbist``           8.680     +0.610    0         +0.048    +7.0 %
+``func``            8.680     +0.921    0         +0.008    +10.6 %
+``scan_shift``      50.000    +20.885   0         +0.008    +41.8 %
+``scan_capture``    8.680     +0.921    0         +0.008    +10.6 %
+``mbist``           8.680     +0.921    0         +0.008    +10.6 %
 ==================  ========  ========  ========  ========  ===============
 
-The worst setup path ends at ``u_regs.drops[31]``. The top level holds
-14,763 cells (280,143 um2, 33.9% of its rows). The eleven scan chains hold
-1,163 flip-flops each for chains 0 to 7 (35 of the top level's and 1,128
-of a partition's), 1,162 and 1,161 for chains 8 and 9, and 83 for chain 10
-on ``reg_clk``. The floorplan check passed every item at the top level,
+The figures are those of the last run. The worst setup path ends in the
+alignment FIFO of core 0 (``u_align.g_fifo[0].entry[0][23]``). The top
+level holds 14,772 cells (279,833 um2, 33.8% of its rows). The overflow of
+262 lies mostly on Metal2 (224) in the south channel. The eleven scan
+chains hold 1,163 flip-flops each for chains 0 to 9 (for chains 0 to 7,
+35 of the top level's and 1,128 of a partition's) and 83 for chain 10 on
+``reg_clk``. The floorplan check passed every item at the top level,
 outline, margins and channels included.
 
 5. Open and not checked
