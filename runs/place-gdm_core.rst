@@ -108,10 +108,17 @@ turned from ``FS`` to ``N``::
     FAIL orientation            u_ref1.u_macro R0 FIRM, target MX
     check_floorplan: 1 failed
 
-and the flow's checks on an SDC with a misspelt port and no port delays::
+and the flow's checks on an SDC with a misspelt port and no port delays,
+on a DEF with ``u_ref1`` moved onto ``u_ref0``, and on the database of the
+global placement, whose cells are not yet on the rails::
 
     [WARNING STA-0366] port 'bin_typo*' not found.
     FAIL constraints            bad: check_setup lists 2509 items
+    FAIL macro                  u_ref1.u_macro MX overlaps u_ref0.u_macro
+    FAIL grid                   VDD PSM-0069
+
+The last one is why the flow's target runs on through the detailed
+placement before its checks.
 
 6. Not checked
 ==============
