@@ -4,6 +4,11 @@
 include = "signoff/ebro_gdm.limits.toml"
 design  = "design.json"
 
+# Views of the hardened partition; an early run may point at those of the
+# placed partition with -D core_views=FOLDER
+[vars]
+core_views = "build/gdm_core/views"
+
 [files]
 synth = "build/ebro_gdm/synth/ebro_gdm.v"
 def   = "build/ebro_gdm/final/ebro_gdm.def"
@@ -63,9 +68,9 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "gdm_core"
-lef  = "build/gdm_core/views/gdm_core.lef"
-gds  = "build/gdm_core/views/gdm_core.gds"
-lib  = { slow = "build/gdm_core/views/gdm_core_slow.lib", typical = "build/gdm_core/views/gdm_core_typ.lib", fast = "build/gdm_core/views/gdm_core_fast.lib" }
+lef  = "$core_views/gdm_core.lef"
+gds  = "$core_views/gdm_core.gds"
+lib  = { slow = "$core_views/gdm_core_slow.lib", typical = "$core_views/gdm_core_typ.lib", fast = "$core_views/gdm_core_fast.lib" }
 
 # ============================================================================
 # Crossings
