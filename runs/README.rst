@@ -23,6 +23,7 @@ synth-cordic-12       gdm_core    synthesis   +0.08     0         --      --    
 synth-cordic-14       gdm_core    synthesis   +0.02     0         --      --        --    232,550 + 393,385      synth-cordic.rst
 synth-gdm_core-1      gdm_core    synthesis   +0.08     0         --      --        --    223,195 + 393,385      synth-first.rst
 synth-ebro_gdm-1      ebro_gdm    synthesis   +0.08     0         --      --        --    221,924 + 186,361      synth-first.rst
+synth-ebro_gdm-2      ebro_gdm    synthesis   +0.12     0         --      --        --    222,469 + 186,361      synth-first.rst
 place-gdm_core-1      gdm_core    placement   +0.260    0         -0.415  --        --    --                     place-gdm_core.rst
 place-gdm_core-2      gdm_core    placement   +0.427    0         -0.431  1,962     --    --                     place-gdm_core.rst
 place-gdm_core-3      gdm_core    placement   -1.917    -26.685   -0.480  --        --    --                     place-gdm_core.rst

@@ -106,9 +106,22 @@ Level          Check          Result
 The equivalence check of the placed partition's netlist against the RTL
 (``make eqcheck-netlist``) passed in 7 s.
 
-6. Not checked
+6. Rerun with the design descriptions
+=====================================
+
+Once ``design.json`` and ``designs/gdm_core.json`` were committed, both
+levels were synthesized again from them at commit 093b9e9. The partition's
+netlist was unchanged (13,448 logic cells). The top level had 12,118 logic
+cells, 2,689 registers and 54 clock gates (222,469 um2) and met the clock
+with 0.12 ns to spare by the estimate. Both proved equal to their RTL, and
+the early sign-off gave SIGNOFF PARTIAL with no failure on four inputs:
+the two synthesized netlists and the two placed DEFs of the flow. With the
+timing views of the placed partition (``-D core_views``) the early run of
+the top level also judged the paths into and out of the partitions, and
+passed them.
+
+7. Not checked
 ==============
 
-The early run of the top level had no timing views of the partition, so
-paths into and out of the partitions were not judged there. Hold is not
-timed by the synthesis.
+The views used for the top level's early run were written from the placed
+partition, not from a routed one. Hold is not timed by the synthesis.
