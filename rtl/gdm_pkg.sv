@@ -9,7 +9,7 @@ package gdm_pkg;
 `ifdef GDM_CORDIC_ITERATIONS
   localparam int CORDIC_ITERATIONS = `GDM_CORDIC_ITERATIONS;
 `else
-  localparam int CORDIC_ITERATIONS = 12;
+  localparam int CORDIC_ITERATIONS = 14;
 `endif
 
   // ==========================================================================
