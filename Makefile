@@ -73,6 +73,13 @@ bench:
 	$(SIGNOFF) run signoff/ebro_gdm.toml --only design,bench --out build/signoff-bench-ebro_gdm -j $(THREADS)
 
 # ============================================================================
+# Continuous integration
+# ============================================================================
+.PHONY: ci
+ci:
+	bash scripts/ci_steps.sh
+
+# ============================================================================
 # Sign-off
 # ============================================================================
 # The partition first, since the top reads its views and its verdict. The
@@ -94,5 +101,6 @@ help:
 	@echo "                      equivalence of any netlist of a level with the RTL"
 	@echo "make early            early sign-off of the constraints of both levels"
 	@echo "make bench            the testbench runs of both levels"
+	@echo "make ci               the checks of every landing (the README's test command)"
 	@echo "make signoff          layouts and the whole sign-off of both levels"
 	@echo "THREADS=$(THREADS) cores for every tool"

@@ -135,6 +135,11 @@ floorplan-gdm_core: $(GDM_CORE_INPUTS)
 $(GDM_CORE_RESULTS)/3_place.def: $(GDM_CORE_RESULTS)/3_place.odb
 	$(call flow_write_def,gdm_core,3_place)
 
+# placed netlist, for the equivalence check in CI
+$(GDM_CORE_RESULTS)/3_place.v: $(GDM_CORE_RESULTS)/3_place.odb
+	ODB_FILE=$< NETLIST_FILE=$@ \
+	  $(or $(OPENROAD_EXE),$(FLOW_VIEWER)) -no_init -exit $(FLOW_DIR)/common/write_netlist.tcl
+
 # The early sign-off reads the placed partition
 EARLY_gdm_core := $(GDM_CORE_RESULTS)/3_place.def
 

@@ -1,0 +1,67 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci_steps.sh : checks run on every landing
+# ============================================================================
+# Each step runs even when an earlier one failed, so that one landing shows
+# every miss. The last line counts the steps.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+THREADS="${THREADS:-8}"
+BENCH_CHECKS="${BENCH_CHECKS:-lock,design,bench}"
+LOG_DIR=build/ci
+mkdir -p "$LOG_DIR"
+
+passed=0
+failed=0
+failures=()
+
+# step NAME COMMAND...
+step() {
+  local name=$1
+  shift
+  local log="$LOG_DIR/$name.log"
+  local start=$SECONDS
+  echo "=== $name"
+  if "$@" >"$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "--- $name passed ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "--- $name FAILED ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 40 "$log"
+  fi
+  grep -h 'SIGNOFF \(PASS\|OPEN\|PARTIAL\|FAIL\|ERROR\)' "$log" | tail -n 1 || true
+}
+
+placed=build/gdm_core/flow/results/ihp-sg13g2/gdm_core/base
+
+# reference model
+step model python3 -m pytest -q tests/model
+
+# sources and testbench of both levels
+step bench-gdm_core signoff run signoff/gdm_core.toml --only "$BENCH_CHECKS" \
+  --out build/signoff-ci-gdm_core -j "$THREADS"
+step bench-ebro_gdm signoff run signoff/ebro_gdm.toml --only "$BENCH_CHECKS" \
+  --out build/signoff-ci-ebro_gdm -j "$THREADS"
+
+# four-state reset simulation
+step xcheck make xcheck
+
+# partition through global placement, with its floorplan check
+step flow-gdm_core make ci-gdm_core THREADS="$THREADS"
+
+# placed partition against its RTL
+step eqcheck-gdm_core make "$placed/3_place.v" eqcheck-netlist NETLIST="$placed/3_place.v" LEVEL=gdm_core
+
+# constraints of both levels, the top on its synthesized netlist
+step early-gdm_core make early-gdm_core THREADS="$THREADS"
+step early-ebro_gdm make early-ebro_gdm EARLY_ebro_gdm=build/ebro_gdm/synth/ebro_gdm.v THREADS="$THREADS"
+
+echo
+if [ "$failed" -gt 0 ]; then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
