@@ -1,0 +1,116 @@
+# ============================================================================
+# flat_design.tcl : both levels linked flat with their parasitics
+# ============================================================================
+
+set failures {}
+
+proc fail { text } {
+  lappend ::failures $text
+  puts "FAIL $text"
+}
+
+proc captured { args } {
+  with_output_to_variable text { {*}$args }
+  return $text
+}
+
+proc finish { check } {
+  if { [llength $::failures] > 0 } {
+    puts "$check: FAIL ([llength $::failures])"
+    exit 1
+  }
+  puts "$check: PASS"
+  exit 0
+}
+
+foreach name {TOP_SIGNOFF CORE_SIGNOFF FLAT_MODE FLAT_CORNER LEF_FILES LIB_FILES SDC_FILE REPORT_FILE} {
+  if { ![info exists ::env($name)] || $::env($name) == "" } {
+    puts "FAIL setup: $name is not set"
+    exit 1
+  }
+}
+set mode   $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+
+# ----------------------------------------------------------------------------
+# Inputs of both levels
+# ----------------------------------------------------------------------------
+
+# The sign-off names its parasitics by the full corner name, such as
+# slow_1p08V_125C, so the file is found by the corner's first word.
+proc level_files { folder } {
+  set netlist [file join $folder layout final.v]
+  if { ![file exists $netlist] } {
+    fail "no netlist $netlist"
+    set netlist ""
+  }
+  set spefs [glob -nocomplain [file join $folder parasitics ${::corner}*.spef]]
+  if { [llength $spefs] != 1 } {
+    fail "[llength $spefs] files $folder/parasitics/${::corner}*.spef, need one"
+    set spefs {}
+  }
+  return [list $netlist [lindex $spefs 0]]
+}
+
+lassign [level_files $::env(TOP_SIGNOFF)]  top_netlist  top_spef
+lassign [level_files $::env(CORE_SIGNOFF)] core_netlist core_spef
+if { $top_netlist == "" || $core_netlist == "" } {
+  finish "$::check $mode $corner"
+}
+
+# The partitions are the instances of gdm_core in the top's netlist
+set netlist_file [open $top_netlist]
+set partitions [dict values [regexp -all -line -inline {^\s*gdm_core\s+(\S+)\s*\(} [read $netlist_file]]]
+close $netlist_file
+if { [llength $partitions] != 4 } {
+  fail "[llength $partitions] instances of gdm_core in $top_netlist, expected 4"
+}
+
+# ----------------------------------------------------------------------------
+# Flat design
+# ----------------------------------------------------------------------------
+
+foreach lef $::env(LEF_FILES) {
+  read_lef $lef
+}
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+read_verilog $core_netlist
+read_verilog $top_netlist
+link_design ebro_gdm
+
+if { $top_spef != "" } {
+  read_spef $top_spef
+}
+if { $core_spef != "" } {
+  foreach partition $partitions {
+    read_spef -path $partition $core_spef
+  }
+}
+
+# Clocks are propagated through the built trees, and the port budgets
+# count from the mean arrival over the registers of all levels.
+set ::SIGNOFF_MODE      $mode
+set ::env(SIGNOFF_MODE) $mode
+set ::clock_tree_built  1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Annotation
+# ----------------------------------------------------------------------------
+
+set annotation [captured report_parasitic_annotation]
+puts [string trim $annotation]
+foreach line [split $annotation "\n"] {
+  if { [regexp {Found (\d+) (unannotated|partially unannotated) drivers} $line -> count kind] && $count > 0 } {
+    fail "$count drivers $kind"
+  }
+}
+
+set report [open $::env(REPORT_FILE) w]
+puts $report "$::check, mode $mode, corner $corner"
+puts $report "top    [file normalize $top_netlist] $top_spef"
+puts $report "level  [file normalize $core_netlist] $core_spef ($partitions)"
+puts $report [string trim $annotation]
