@@ -1,0 +1,234 @@
+# ============================================================================
+# checks.mk : the project's own checks beside the sign-off
+# ============================================================================
+
+POPPY      ?= poppy
+YOSYS      ?= yosys
+PYTHON_EXE ?= python3
+LAYPNR     ?= $(or $(OPENROAD_EXE),laypnr)
+OWN_WALL_S ?= 1800
+
+OWN_DIR      ?= build/own-checks
+CORE_SIGNOFF ?= build/signoff/gdm_core
+TOP_SIGNOFF  ?= build/signoff/ebro_gdm
+TOP_GDS      ?= build/ebro_gdm/final/ebro_gdm.gds
+
+OWN_MODES   ?= func scan_shift scan_capture mbist
+OWN_CORNERS ?= slow fast
+FLAT_SDC    ?= constraints/ebro_gdm.sdc
+CLOCK_SDC   ?= constraints/ebro_gdm.sdc
+
+CORE_VIEWS := build/gdm_core/flow/views.sh
+TOP_VIEWS  := build/ebro_gdm/flow/views.sh
+CORE_CHAIN_REPORT := build/gdm_core/flow/results/ihp-sg13g2/gdm_core/base/scan_chains.txt
+TOP_CHAIN_REPORT  := build/ebro_gdm/flow/results/ihp-sg13g2/ebro_gdm/base/scan_chains.txt
+
+OWN_CHECKS := own-flat-timing own-clock-tree own-clock-rule own-current-density \
+              own-tm2-spacing own-scan-shift
+
+# ============================================================================
+# All checks
+# ============================================================================
+# Every check runs, and the target fails at the end if one of them failed.
+.PHONY: own-checks
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed"
+
+# ============================================================================
+# Flat timing
+# ============================================================================
+# Both levels' final netlists and parasitics, one session for each mode
+# and corner, with the libraries of the partition's flow (which has both
+# SRAMs).
+.PHONY: own-flat-timing
+own-flat-timing: $(CORE_VIEWS)
+	@mkdir -p $(OWN_DIR)/flat
+	@. $(CORE_VIEWS); status=0; \
+	for corner in $(OWN_CORNERS); do \
+	  libs=$${corner^^}_LIB_FILES; \
+	  for mode in $(OWN_MODES); do \
+	    log=$(OWN_DIR)/flat/$$mode.$$corner.log; \
+	    TOP_SIGNOFF=$(TOP_SIGNOFF) CORE_SIGNOFF=$(CORE_SIGNOFF) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	    LEF_FILES="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" LIB_FILES="$${!libs}" SDC_FILE=$(FLAT_SDC) \
+	    REPORT_FILE=$(OWN_DIR)/flat/$$mode.$$corner.rpt \
+	      timeout $(OWN_WALL_S) $(LAYPNR) -no_init -threads $(THREADS) -exit scripts/flat_timing.tcl \
+	      > $$log 2>&1 || status=1; \
+	    grep -h '^FLAT\|^FAIL' $$log || { echo "flat timing $$mode $$corner: no result, see $$log"; status=1; }; \
+	  done; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "flat timing: FAIL"; exit 1; fi; echo "flat timing: PASS"
+
+# ============================================================================
+# Clock tree and clock rule
+# ============================================================================
+.PHONY: own-clock-tree
+own-clock-tree: $(CORE_VIEWS)
+	@mkdir -p $(OWN_DIR)/clock
+	@. $(CORE_VIEWS); status=0; \
+	for corner in slow fast; do \
+	  libs=$${corner^^}_LIB_FILES; \
+	  log=$(OWN_DIR)/clock/tree.$$corner.log; \
+	  TOP_SIGNOFF=$(TOP_SIGNOFF) CORE_SIGNOFF=$(CORE_SIGNOFF) FLAT_MODE=func FLAT_CORNER=$$corner \
+	  LEF_FILES="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" LIB_FILES="$${!libs}" SDC_FILE=$(CLOCK_SDC) \
+	  REPORT_FILE=$(OWN_DIR)/clock/tree.$$corner.rpt \
+	    timeout $(OWN_WALL_S) $(LAYPNR) -no_init -threads $(THREADS) -exit scripts/clock_report.tcl \
+	    > $$log 2>&1 || status=1; \
+	  grep -h '^CLOCK\|^  [a-z]\|^PORTS\|^LEAD\|^FAIL\|^clock tree' $$log \
+	    || { echo "clock tree $$corner: no result, see $$log"; status=1; }; \
+	done; \
+	exit $$status
+
+CLOCK_RULE_DEF ?= $(TOP_SIGNOFF)/layout/final.def
+
+.PHONY: own-clock-rule
+own-clock-rule: $(TOP_VIEWS)
+	@mkdir -p $(OWN_DIR)/clock
+	@. $(TOP_VIEWS); \
+	DEF_FILE=$(CLOCK_RULE_DEF) LEF_FILES="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" \
+	  timeout $(OWN_WALL_S) $(LAYPNR) -no_init -exit scripts/clock_rule.tcl \
+	  > $(OWN_DIR)/clock/rule.log 2>&1; status=$$?; \
+	grep -v '^\[INFO\|^read \|^generated-by' $(OWN_DIR)/clock/rule.log; \
+	exit $$status
+
+# ============================================================================
+# Current density
+# ============================================================================
+# The supply shapes of each level's final layout, then the currents of the
+# sign-off's static analysis of each supply net
+# own_current_density LEVEL, sign-off folder, views
+define own_current_density
+@mkdir -p $(OWN_DIR)/current
+@. $(3); \
+DEF_FILE=$(2)/layout/final.def LEF_FILES="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" \
+SHAPES_FILE=$(OWN_DIR)/current/$(1).shapes.tsv \
+  timeout $(OWN_WALL_S) $(LAYPNR) -no_init -exit scripts/supply_shapes.tcl \
+  > $(OWN_DIR)/current/$(1).shapes.log 2>&1 \
+  || { grep -h 'FAIL\|rror' $(OWN_DIR)/current/$(1).shapes.log; echo "current density $(1): FAIL"; exit 1; }; \
+grep -h '^supply shapes' $(OWN_DIR)/current/$(1).shapes.log; \
+timeout $(OWN_WALL_S) python3 scripts/current_density.py --lef $$TECH_LEF \
+  --shapes $(OWN_DIR)/current/$(1).shapes.tsv --level $(1) $(2)/ir
+endef
+
+.PHONY: own-current-density
+own-current-density: $(CORE_VIEWS) $(TOP_VIEWS)
+	@status=0; \
+	$(MAKE) --no-print-directory own-current-density-gdm_core || status=1; \
+	$(MAKE) --no-print-directory own-current-density-ebro_gdm || status=1; \
+	exit $$status
+
+.PHONY: own-current-density-gdm_core own-current-density-ebro_gdm
+own-current-density-gdm_core: $(CORE_VIEWS)
+	$(call own_current_density,gdm_core,$(CORE_SIGNOFF),$(CORE_VIEWS))
+
+own-current-density-ebro_gdm: $(TOP_VIEWS)
+	$(call own_current_density,ebro_gdm,$(TOP_SIGNOFF),$(TOP_VIEWS))
+
+# ============================================================================
+# TopMetal2 spacing
+# ============================================================================
+# Only the top level draws TopMetal2.
+.PHONY: own-tm2-spacing
+own-tm2-spacing:
+	@test -f $(TOP_GDS) || { echo "TopMetal2 spacing: FAIL, no $(TOP_GDS)"; exit 1; }
+	timeout $(OWN_WALL_S) $(PYTHON_EXE) scripts/tm2_spacing.py --top ebro_gdm $(TOP_GDS)
+
+# ============================================================================
+# Scan shift simulation
+# ============================================================================
+# Two-state models of the cells from their Liberty functions, with the
+# clock gate's model written by hand and the SRAMs as port stubs, since
+# the chains pass no macro.
+SCAN_CORE_NETLIST ?= $(CORE_SIGNOFF)/layout/final.v
+SCAN_TOP_NETLIST  ?= $(TOP_SIGNOFF)/layout/final.v
+SCAN_BENCH        := tb/gdm_scan_shift_tb.sv
+SCAN_GATE_MODEL   := tb/sg13g2_slgcp_1_model.v
+
+$(OWN_DIR)/scan/cells.v: $(CORE_VIEWS)
+	@mkdir -p $(@D)
+	. $(CORE_VIEWS); \
+	cells=$$(printf '%s\n' $$SLOW_LIB_FILES | grep sg13g2_stdcell | tr '\n' ' '); \
+	srams=$$(printf '%s\n' $$SLOW_LIB_FILES | grep RM_IHPSG13 | tr '\n' ' '); \
+	$(YOSYS) -q -p "read_liberty -ignore_miss_func $$cells; write_verilog -noattr $@.part; \
+	  design -reset; read_liberty -lib $$srams; write_verilog -noattr -blackboxes $(@D)/srams.v" \
+	  > $(@D)/cells.log 2>&1 || { cat $(@D)/cells.log; exit 1; }
+	mv $@.part $@
+
+# run_scan_shift NAME, top module, netlists, flow report, defines
+define run_scan_shift
+@mkdir -p $(OWN_DIR)/scan/$(1)
+@for netlist in $(3); do test -f $$netlist || { echo "scan shift $(1): FAIL, no $$netlist"; exit 1; }; done
+@python3 scripts/scan_chains.py --top $(2) $(addprefix --flow-report ,$(4)) \
+  --plusargs $(OWN_DIR)/scan/$(1)/chains.plusargs $(3) || { echo "scan shift $(1): FAIL"; exit 1; }
+@timeout $(OWN_WALL_S) $(POPPY) verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style $(5) \
+  --top-module gdm_scan_shift_tb -j $(THREADS) --Mdir $(OWN_DIR)/scan/$(1)/obj \
+  $(OWN_DIR)/scan/cells.v $(OWN_DIR)/scan/srams.v $(SCAN_GATE_MODEL) $(3) $(SCAN_BENCH) \
+  > $(OWN_DIR)/scan/$(1)/build.log 2>&1 \
+  || { tail -20 $(OWN_DIR)/scan/$(1)/build.log; echo "scan shift $(1): FAIL"; exit 1; }
+@timeout $(OWN_WALL_S) $(OWN_DIR)/scan/$(1)/obj/Vgdm_scan_shift_tb $$(cat $(OWN_DIR)/scan/$(1)/chains.plusargs) \
+  > $(OWN_DIR)/scan/$(1)/sim.log 2>&1; status=$$?; \
+  grep -h '^chain\|scan shift\|Fatal' $(OWN_DIR)/scan/$(1)/sim.log; \
+  if [ $$status -ne 0 ] || ! grep -q 'scan shift passed' $(OWN_DIR)/scan/$(1)/sim.log; then \
+    echo "scan shift $(1): FAIL"; exit 1; fi
+endef
+
+.PHONY: own-scan-shift own-scan-shift-gdm_core own-scan-shift-ebro_gdm
+own-scan-shift:
+	@status=0; \
+	$(MAKE) --no-print-directory own-scan-shift-gdm_core || status=1; \
+	$(MAKE) --no-print-directory own-scan-shift-ebro_gdm || status=1; \
+	exit $$status
+
+own-scan-shift-gdm_core: $(OWN_DIR)/scan/cells.v
+	$(call run_scan_shift,gdm_core,gdm_core,$(SCAN_CORE_NETLIST),$(CORE_CHAIN_REPORT),-DGDM_SCAN_PARTITION)
+
+own-scan-shift-ebro_gdm: $(OWN_DIR)/scan/cells.v
+	$(call run_scan_shift,ebro_gdm,ebro_gdm,$(SCAN_CORE_NETLIST) $(SCAN_TOP_NETLIST),$(TOP_CHAIN_REPORT),)
+
+# ============================================================================
+# Failing inputs
+# ============================================================================
+# Each check on an input that it must reject, and for the reason given by
+# the pattern. A case that passes, or fails for another reason, fails here.
+CASES_DIR := $(OWN_DIR)/cases
+
+# expect_failure NAME, pattern, command
+define expect_failure
+@mkdir -p $(CASES_DIR)
+@( $(3) ) > $(CASES_DIR)/$(1).log 2>&1; status=$$?; \
+grep -h -m 3 -e '$(2)' $(CASES_DIR)/$(1).log; \
+if [ $$status -eq 0 ] || ! grep -q -e '$(2)' $(CASES_DIR)/$(1).log; then \
+  echo "case $(1): did not fail as expected, see $(CASES_DIR)/$(1).log"; exit 1; fi; \
+echo "case $(1): failed as expected"
+endef
+
+.PHONY: own-checks-cases
+own-checks-cases: $(CORE_VIEWS) $(TOP_VIEWS)
+	$(call expect_failure,flat-timing,FAIL setup slack, \
+	  $(MAKE) --no-print-directory own-flat-timing OWN_DIR=$(CASES_DIR)/flat-timing \
+	  FLAT_SDC=tests/cases/ebro_gdm_no_margin.sdc OWN_MODES=func OWN_CORNERS=slow)
+	$(call expect_failure,clock-tree,FAIL insertion delay, \
+	  $(MAKE) --no-print-directory own-clock-tree OWN_DIR=$(CASES_DIR)/clock-tree \
+	  CLOCK_SDC=tests/cases/ebro_gdm_late_clock.sdc)
+	@mkdir -p $(CASES_DIR)
+	sed 's/+ NONDEFAULTRULE [^ ;]*//' $(TOP_SIGNOFF)/layout/final.def > $(CASES_DIR)/no_rule.def
+	$(call expect_failure,clock-rule,has no non-default rule, \
+	  $(MAKE) --no-print-directory own-clock-rule OWN_DIR=$(CASES_DIR)/clock-rule \
+	  CLOCK_RULE_DEF=$(CASES_DIR)/no_rule.def)
+	$(call expect_failure,current-over,items over, \
+	  . $(CORE_VIEWS) && python3 scripts/current_density.py --lef $$TECH_LEF \
+	  --shapes tests/cases/current_density/shapes.tsv --level case tests/cases/current_density/over)
+	$(call expect_failure,current-unreadable,cannot read, \
+	  . $(CORE_VIEWS) && python3 scripts/current_density.py --lef $$TECH_LEF \
+	  --shapes tests/cases/current_density/shapes.tsv --level case tests/cases/current_density/unreadable)
+	$(PYTHON_EXE) tests/cases/tm2_spacing_case.py $(CASES_DIR)/tm2_spacing.gds
+	$(call expect_failure,tm2-spacing,violation at, \
+	  $(PYTHON_EXE) scripts/tm2_spacing.py $(CASES_DIR)/tm2_spacing.gds)
+	python3 tests/cases/scan_enable_cut.py $(SCAN_CORE_NETLIST) $(CASES_DIR)/scan_enable_cut.v 500
+	$(call expect_failure,scan-shift,scan shift failed, \
+	  $(MAKE) --no-print-directory own-scan-shift-gdm_core OWN_DIR=$(CASES_DIR)/scan-shift \
+	  SCAN_CORE_NETLIST=$(CASES_DIR)/scan_enable_cut.v)
