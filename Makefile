@@ -50,6 +50,7 @@ FORCE:
 # database for the early sign-off) hold in the rules of the tools' include.
 -include flow/flow.mk
 include tools/tools.mk
+include tools/checks.mk
 
 .PHONY: synth synth-gdm_core synth-ebro_gdm
 synth: synth-gdm_core synth-ebro_gdm
@@ -88,6 +89,7 @@ ci:
 signoff: $(SIGNOFF_BUILD)
 	$(SIGNOFF) run signoff/gdm_core.toml -j $(THREADS)
 	$(SIGNOFF) run signoff/ebro_gdm.toml -j $(THREADS)
+	$(MAKE) --no-print-directory own-checks
 
 # ============================================================================
 # Help
@@ -102,5 +104,8 @@ help:
 	@echo "make early            early sign-off of the constraints of both levels"
 	@echo "make bench            the testbench runs of both levels"
 	@echo "make ci               the checks of every landing (the README's test command)"
-	@echo "make signoff          layouts and the whole sign-off of both levels"
+	@echo "make signoff          layouts and the whole sign-off of both levels, then own-checks"
+	@echo "make own-checks       flat timing, clock tree and rule, current density, TopMetal2"
+	@echo "                      spacing and scan shift of both levels, after the sign-off"
+	@echo "make own-checks-cases the same checks on their failing inputs, each of which must fail"
 	@echo "THREADS=$(THREADS) cores for every tool"
