@@ -18,6 +18,17 @@ OWN_CORNERS ?= slow fast
 FLAT_SDC    ?= constraints/ebro_gdm.sdc
 CLOCK_SDC   ?= constraints/ebro_gdm.sdc
 
+# The kit's own timing views, as the sign-off reads them; the flow's copies
+# of the SRAM views carry a clock lead for the tree builder.
+KIT_LIBS       := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/lib
+OWN_SRAMS      := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+OWN_LIBS_SLOW  := $(KIT_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
+                  $(foreach sram,$(OWN_SRAMS),$(KIT_LIBS)/$(sram)_slow_1p08V_125C.lib)
+OWN_LIBS_FAST  := $(KIT_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                  $(foreach sram,$(OWN_SRAMS),$(KIT_LIBS)/$(sram)_fast_1p32V_m55C.lib)
+OWN_CELL_LIB   := $(KIT_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib
+OWN_SRAM_LIBS  := $(foreach sram,$(OWN_SRAMS),$(KIT_LIBS)/$(sram)_typ_1p20V_25C.lib)
+
 CORE_VIEWS := build/gdm_core/flow/views.sh
 TOP_VIEWS  := build/ebro_gdm/flow/views.sh
 CORE_CHAIN_REPORT := build/gdm_core/flow/results/ihp-sg13g2/gdm_core/base/scan_chains.txt
@@ -49,8 +60,9 @@ own-checks:
 own-flat-timing: $(CORE_VIEWS)
 	@mkdir -p $(OWN_DIR)/flat
 	@. $(CORE_VIEWS); status=0; \
+	SLOW_LIBS="$(OWN_LIBS_SLOW)"; FAST_LIBS="$(OWN_LIBS_FAST)"; \
 	for corner in $(OWN_CORNERS); do \
-	  libs=$${corner^^}_LIB_FILES; \
+	  libs=$${corner^^}_LIBS; \
 	  for mode in $(OWN_MODES); do \
 	    log=$(OWN_DIR)/flat/$$mode.$$corner.log; \
 	    TOP_SIGNOFF=$(TOP_SIGNOFF) CORE_SIGNOFF=$(CORE_SIGNOFF) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
@@ -70,8 +82,9 @@ own-flat-timing: $(CORE_VIEWS)
 own-clock-tree: $(CORE_VIEWS)
 	@mkdir -p $(OWN_DIR)/clock
 	@. $(CORE_VIEWS); status=0; \
+	SLOW_LIBS="$(OWN_LIBS_SLOW)"; FAST_LIBS="$(OWN_LIBS_FAST)"; \
 	for corner in slow fast; do \
-	  libs=$${corner^^}_LIB_FILES; \
+	  libs=$${corner^^}_LIBS; \
 	  log=$(OWN_DIR)/clock/tree.$$corner.log; \
 	  TOP_SIGNOFF=$(TOP_SIGNOFF) CORE_SIGNOFF=$(CORE_SIGNOFF) FLAT_MODE=func FLAT_CORNER=$$corner \
 	  LEF_FILES="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" LIB_FILES="$${!libs}" SDC_FILE=$(CLOCK_SDC) \
@@ -148,13 +161,10 @@ SCAN_TOP_NETLIST  ?= $(TOP_SIGNOFF)/layout/final.v
 SCAN_BENCH        := tb/gdm_scan_shift_tb.sv
 SCAN_GATE_MODEL   := tb/sg13g2_slgcp_1_model.v
 
-$(OWN_DIR)/scan/cells.v: $(CORE_VIEWS)
+$(OWN_DIR)/scan/cells.v: $(OWN_CELL_LIB) $(OWN_SRAM_LIBS)
 	@mkdir -p $(@D)
-	. $(CORE_VIEWS); \
-	cells=$$(printf '%s\n' $$SLOW_LIB_FILES | grep sg13g2_stdcell | tr '\n' ' '); \
-	srams=$$(printf '%s\n' $$SLOW_LIB_FILES | grep RM_IHPSG13 | tr '\n' ' '); \
-	$(YOSYS) -q -p "read_liberty -ignore_miss_func $$cells; write_verilog -noattr $@.part; \
-	  design -reset; read_liberty -lib $$srams; write_verilog -noattr -blackboxes $(@D)/srams.v" \
+	$(YOSYS) -q -p "read_liberty -ignore_miss_func $(OWN_CELL_LIB); write_verilog -noattr $@.part; \
+	  design -reset; read_liberty -lib $(OWN_SRAM_LIBS); write_verilog -noattr -blackboxes $(@D)/srams.v" \
 	  > $(@D)/cells.log 2>&1 || { cat $(@D)/cells.log; exit 1; }
 	mv $@.part $@
 
