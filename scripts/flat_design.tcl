@@ -78,7 +78,10 @@ foreach lib $::env(LIB_FILES) {
 }
 read_verilog $core_netlist
 read_verilog $top_netlist
-link_design ebro_gdm
+
+# The partitions' parasitics join the top's at their ports only in a
+# hierarchical design.
+link_design -hier ebro_gdm
 
 if { $top_spef != "" } {
   read_spef $top_spef
