@@ -120,8 +120,23 @@ $(GDM_CORE_RESULTS)/1_2_yosys.sdc: $(GDM_CORE_SDC) $(GDM_CORE_RESULTS)/1_2_yosys
 
 $(eval $(call flow_views_rule,gdm_core))
 
+# SRAM views with the clock lead, for the flow only
+SRAM_KIT_LIBS   := $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+SRAM_LEAD_LIBS  := $(FLOW_WORK)/gdm_core/sram_lead
+SRAM_LEAD_SLOW  := 1.15
+SRAM_LEAD_FAST  := 0.48
+GDM_CORE_SRAMS  := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+SRAM_LEAD_FILES := $(foreach m,$(GDM_CORE_SRAMS),$(SRAM_LEAD_LIBS)/$(m)_slow_1p08V_125C.lib \
+                     $(SRAM_LEAD_LIBS)/$(m)_fast_1p32V_m55C.lib)
+
+$(SRAM_LEAD_LIBS)/%_slow_1p08V_125C.lib: $(SRAM_KIT_LIBS)/%_slow_1p08V_125C.lib $(FLOW_DIR)/common/sram_lead.tcl $(FLOW_DIR)/flow.mk
+	tclsh $(FLOW_DIR)/common/sram_lead.tcl $< $@ $(SRAM_LEAD_SLOW)
+
+$(SRAM_LEAD_LIBS)/%_fast_1p32V_m55C.lib: $(SRAM_KIT_LIBS)/%_fast_1p32V_m55C.lib $(FLOW_DIR)/common/sram_lead.tcl $(FLOW_DIR)/flow.mk
+	tclsh $(FLOW_DIR)/common/sram_lead.tcl $< $@ $(SRAM_LEAD_FAST)
+
 GDM_CORE_INPUTS := $(GDM_CORE_RESULTS)/1_2_yosys.v $(GDM_CORE_RESULTS)/1_2_yosys.sdc \
-                   $(call flow_views,gdm_core)
+                   $(call flow_views,gdm_core) $(SRAM_LEAD_FILES)
 
 $(GDM_CORE_RESULTS)/3_place.odb: $(GDM_CORE_INPUTS)
 	$(call flow_orfs,gdm_core) place
@@ -160,6 +175,77 @@ ci-gdm_core: $(GDM_CORE_INPUTS)
 
 picture-gdm_core: $(call flow_views,gdm_core)
 	$(call flow_picture,gdm_core,3_place,place,640)
+
+# Kit views of one corner: standard cells and SRAMs
+corner_suffix_slow := slow_1p08V_125C
+corner_suffix_typ  := typ_1p20V_25C
+corner_suffix_fast := fast_1p32V_m55C
+corner_libs = $$PLATFORM_DIR/lib/sg13g2_stdcell_$(subst m55C,m40C,$(corner_suffix_$(1))).lib \
+              $(foreach m,$(GDM_CORE_SRAMS),$(SRAM_KIT_LIBS)/$(m)_$(corner_suffix_$(1)).lib)
+
+# Register skew and SRAM clock lead of a stage at the slow and fast corner
+define flow_clock_report
+. $(call flow_views,gdm_core) && for corner in slow fast; do \
+  case $$corner in slow) libs="$(call corner_libs,slow)";; fast) libs="$(call corner_libs,fast)";; esac; \
+  CORNER=$$corner LIB_FILES="$$libs" ODB_FILE=$(GDM_CORE_RESULTS)/$(1).odb \
+  MODE_SDC=$(FLOW_ROOT)/constraints/gdm_core.sdc PARASITICS=$(2) $(3) \
+  $(or $(OPENROAD_EXE),$(FLOW_VIEWER)) -no_init -exit $(FLOW_DIR)/common/clock_report.tcl || exit 1; \
+done > $(call flow_work,gdm_core)/$(1).clock.rpt 2>&1
+grep '^CLOCK\|^LEAD' $(call flow_work,gdm_core)/$(1).clock.rpt
+endef
+
+.PHONY: cts-gdm_core grt-gdm_core route-gdm_core final-gdm_core views-gdm_core
+
+# Clock tree, then repair in the hook on the tree's port budgets
+cts-gdm_core: $(GDM_CORE_INPUTS)
+	$(call flow_orfs,gdm_core) cts
+	$(call flow_clock_report,4_cts,placement)
+
+# Global route with its repairs; detailed routing starts only from here
+grt-gdm_core: $(GDM_CORE_INPUTS)
+	$(call flow_orfs,gdm_core) grt
+	grep -A9 'Final congestion report' $(call flow_work,gdm_core)/logs/ihp-sg13g2/gdm_core/base/5_1_grt.log | tail -10
+	$(call flow_clock_report,5_1_grt,global_routing)
+
+route-gdm_core: $(GDM_CORE_INPUTS)
+	$(call flow_orfs,gdm_core) route
+
+# Fill, extraction and the final report, the GDS, then the files that
+# sign-off reads
+GDM_CORE_FINAL := $(FLOW_WORK)/gdm_core/final
+
+$(GDM_CORE_FINAL)/gdm_core.gds: $(GDM_CORE_INPUTS)
+	$(call flow_orfs,gdm_core) finish
+	mkdir -p $(GDM_CORE_FINAL)
+	cp $(GDM_CORE_RESULTS)/6_final.def  $(GDM_CORE_FINAL)/gdm_core.def
+	cp $(GDM_CORE_RESULTS)/6_final.v    $(GDM_CORE_FINAL)/gdm_core.v
+	cp $(GDM_CORE_RESULTS)/6_final.spef $(GDM_CORE_FINAL)/gdm_core.spef
+	cp $(GDM_CORE_RESULTS)/6_final.gds  $@
+	$(call flow_clock_report,6_final,placement,SPEF_FILE=$(GDM_CORE_RESULTS)/6_final.spef)
+
+final-gdm_core: $(GDM_CORE_FINAL)/gdm_core.gds
+
+# Hand-off views of the routed partition: the abstract, one timing view per
+# corner, each written in a session of its own, and the GDS
+GDM_CORE_VIEWS := $(FLOW_WORK)/gdm_core/views
+
+$(GDM_CORE_VIEWS)/gdm_core.lef: $(GDM_CORE_FINAL)/gdm_core.gds $(FLOW_DIR)/common/abstract.tcl \
+    $(FLOW_ROOT)/constraints/gdm_core_views.sdc $(FLOW_ROOT)/constraints/gdm_core.sdc
+	mkdir -p $(GDM_CORE_VIEWS)
+	. $(call flow_views,gdm_core) && for corner in slow typ fast; do \
+	  case $$corner in slow) libs="$(call corner_libs,slow)";; typ) libs="$(call corner_libs,typ)";; \
+	    fast) libs="$(call corner_libs,fast)";; esac; \
+	  CORNER=$$corner LIB_FILES="$$libs" ODB_FILE=$(GDM_CORE_RESULTS)/6_final.odb \
+	  SPEF_FILE=$(GDM_CORE_FINAL)/gdm_core.spef OUTPUT_DIR=$(GDM_CORE_VIEWS) \
+	  VIEWS_SDC=$(FLOW_ROOT)/constraints/gdm_core_views.sdc \
+	  $(or $(OPENROAD_EXE),$(FLOW_VIEWER)) -no_init -exit $(FLOW_DIR)/common/abstract.tcl \
+	  > $(GDM_CORE_VIEWS)/abstract_$$corner.log 2>&1 || { tail -20 $(GDM_CORE_VIEWS)/abstract_$$corner.log; exit 1; }; \
+	done
+	cp $(GDM_CORE_FINAL)/gdm_core.gds $(GDM_CORE_VIEWS)/gdm_core.gds
+
+views-gdm_core: $(GDM_CORE_VIEWS)/gdm_core.lef
+
+SIGNOFF_BUILD += $(GDM_CORE_FINAL)/gdm_core.gds $(GDM_CORE_VIEWS)/gdm_core.lef
 
 # Abstract of the placed partition for the top level: LEF and one timing
 # view per corner, each written in a session of its own

@@ -21,10 +21,17 @@ SRAMS     = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 SRAM_LIBS = $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 export ADDITIONAL_LEFS      = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lef/$(m).lef)
 export ADDITIONAL_GDS       = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/gds/$(m).gds)
-export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAMS),$(SRAM_LIBS)/$(m)_slow_1p08V_125C.lib)
-export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_LIBS)/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAMS),$(SRAM_LEAD_LIBS)/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_LEAD_LIBS)/$(m)_fast_1p32V_m55C.lib)
 export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAMS),$(SRAM_LIBS)/$(m)_typ_1p20V_25C.lib)
 export ADDITIONAL_LIBS      = $(ADDITIONAL_TYP_LIBS)
+
+# The slow and fast views are run-time copies of the kit's with a clock
+# insertion delay on A_CLK and A_BIST_CLK, made by flow.mk, so that the
+# tree builder clocks each SRAM ahead of its registers. Sign-off and the
+# partition's views read the kit's files.
+FLOW_WORK      ?= $(PROJECT_DIR)/build
+SRAM_LEAD_LIBS  = $(FLOW_WORK)/gdm_core/sram_lead
 
 # Corners
 export CORNERS = slow fast
@@ -55,8 +62,13 @@ export PLACE_PINS_ARGS               = -exclude left:* -exclude right:* -exclude
 export PLACE_DENSITY                 = 0.65
 
 # Clock tree
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# The port delays follow the mean register arrival once the tree stands,
+# so repair waits for the hook, which reads the constraints again.
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(COMMON_DIR)/cts_repair.tcl
+export TIMING_SDC             = $(DESIGN_DIR)/flow.sdc
 
 # Repair
 export HOLD_SLACK_MARGIN = 0.1
