@@ -309,8 +309,11 @@ foreach net [$block getNets] {
   if { $wire == "NULL" } {
     continue
   }
-  foreach shape [odb::dbWire_getShapes $wire] {
-    if { [layer_number [[$shape getTechLayer] getName]] > [layer_number $top_layer] } {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while { [$decoder next] != $odb::dbWireDecoder_END_DECODE } {
+    set layer [$decoder getLayer]
+    if { $layer != "NULL" && [layer_number [$layer getName]] > [layer_number $top_layer] } {
       incr high_wires
       break
     }
@@ -354,7 +357,7 @@ proc chain_sinks { net } {
         lappend found [list flop $inst]
       } elseif { [string match BLOCK* [[$inst getMaster] getType]] && [string match scan_in* $pin] } {
         lappend found [list block $inst $pin]
-      } elseif { [regexp {_(buf|dlygate|inv)_} [[$inst getMaster] getName]] } {
+      } elseif { [regexp {_(buf|dlygate[0-9a-z]*|inv)_} [[$inst getMaster] getName]] } {
         foreach out [$inst getITerms] {
           if { [$out isOutputSignal] && [$out getNet] != "NULL" } {
             lappend queue [$out getNet]
