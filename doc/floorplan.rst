@@ -136,8 +136,10 @@ and Metal5 joins TopMetal1 over the SRAMs.
 ----------------------
 
 Routing tracks are set on the cells' grid, 0.48 um in x and 0.42 um in y on
-Metal1 to Metal5. The global router takes 0.65 of the capacity off Metal2,
-0.5 off Metal3 and 0.15 off Metal4 and Metal5. Fill cells are
+Metal1 to Metal5. The global router takes 0.6 of the capacity off Metal2,
+0.45 off Metal3 and 0.05 off Metal4 and Metal5, and the placer reads the
+same figures (run grt-gdm_core-6 of *Clock tree, routing and views of the
+partition*). Fill cells are
 ``sg13g2_fill_1`` and ``sg13g2_fill_2`` only, without decap cells. The
 flow reads the kit's own Liberty of the SRAMs, as synthesis does.
 
@@ -149,6 +151,27 @@ stitched by location after the first global placement: a serpentine over
 bands 30 um high, cut into two chains of equal length. A synchronizer's
 first stage never ends a chain. The partition has two chains of 1,128
 flip-flops each.
+
+1.7 Clock tree
+--------------
+
+The partition's tree is built from its ``clk`` pin with leaves of 8 pins
+at most, the kit's fanout limit. Each SRAM's ``A_CLK`` and ``A_BIST_CLK``
+are scheduled ahead of the registers that face the macro. The flow reads
+copies of the SRAMs' slow and fast Liberty views in which these pins carry
+a clock insertion delay of 1.15 ns and 0.48 ns, and the tree builder
+balances each pin that much early. Sign-off reads the kit's own views. The
+results on the extracted layout (run final-gdm_core-1) are given in the
+following table.
+
+==============================  ================  ================
+Item                            Slow corner       Fast corner
+==============================  ================  ================
+mean register insertion delay   2.00 ns           0.88 ns
+register skew                   0.111 ns          0.046 ns
+SRAM clock lead                 1.09 to 1.12 ns   0.47 to 0.48 ns
+worst hold slack at an SRAM     +0.568 ns         +0.252 ns
+==============================  ================  ================
 
 2. Top level
 ============
