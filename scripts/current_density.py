@@ -177,9 +177,9 @@ def main():
           f"(the measured current within {args.share / args.factor:.0%})")
     for name, values in limits.items():
         if values["type"] == "CUT":
-            print(f"  {name:10} {values['density']:6g} read as mA a cut, as the specification states "
-                  f"(LEF's own unit, mA/um2, would give "
-                  f"{values['density'] * (values['width'] or 0) ** 2:.4f} mA for a {values['width']} um cut)")
+            other = (f"LEF's own unit, mA/um2, would give {values['density'] * values['width'] ** 2:.4f} mA "
+                     f"for a {values['width']:g} um cut" if values["width"] else "the LEF gives no cut width")
+            print(f"  {name:10} {values['density']:6g} read as mA a cut, as the specification states ({other})")
         else:
             print(f"  {name:10} {values['density']:6g} mA/um of width")
 
