@@ -74,7 +74,6 @@
       "+test=registers +seed=2",
       "+test=framing +seed=3",
       "+test=resets +seed=4",
-      "+test=backpressure +seed=5",
       "+test=history +seed=6",
       "+test=bist +seed=7"
     ]
