@@ -1,0 +1,227 @@
+# ============================================================================
+# clock_balance.tcl : top-level tree balanced to the partitions' registers
+# ============================================================================
+
+set block [ord::get_db_block]
+
+# Port budgets follow the tree from here on
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+# Clock tree latency that a Liberty file gives a clock pin of a cell
+proc liberty_latency { file cell pin } {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set in_cell 0
+  set in_pin  0
+  set in_path 0
+  foreach line [split $text "\n"] {
+    if { [regexp {^\s*cell\s*\(\s*"?(\w+)"?\s*\)} $line -> name] } {
+      set in_cell [expr {$name eq $cell}]
+    } elseif { $in_cell && [regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> name] } {
+      set in_pin [expr {$name eq $pin}]
+    } elseif { $in_pin && [regexp {timing_type\s*:\s*max_clock_tree_path} $line] } {
+      set in_path 1
+    } elseif { $in_path && [regexp {values\s*\(\s*"([-0-9.eE]+)"} $line -> value] } {
+      return $value
+    }
+  }
+  return 0.0
+}
+
+# Clock arrival at a pin at the slow corner, midway between its early and
+# late values as sign-off counts it
+proc pin_arrival { pin } {
+  with_output_to_variable text {report_arrival -scene slow -digits 6 [get_pins $pin]}
+  if { [regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late] } {
+    return [expr {($early + $late) / 2}]
+  }
+  utl::error FLW 972 "clock_balance: no clk arrival at [get_full_name $pin]"
+}
+
+# Database pin of a timing pin
+proc db_iterm { pin } {
+  set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
+  return [$inst findITerm [get_property $pin lib_pin_name]]
+}
+
+proc db_inst { inst } {
+  return [[ord::get_db_block] findInst [get_full_name $inst]]
+}
+
+# ----------------------------------------------------------------------------
+# Arrivals
+# ----------------------------------------------------------------------------
+
+# The partitions' registers arrive at their clk pin plus the latency
+# inside the partition, which their Liberty gives
+set ::inside [liberty_latency $::env(PARTITION_SLOW_LIB) gdm_core clk]
+
+proc report_balance {} {
+  set sum 0.0
+  foreach core {u_core0 u_core1 u_core2 u_core3} {
+    set sum [expr {$sum + [pin_arrival $core/clk] + $::inside}]
+  }
+  set partitions [expr {$sum / 4}]
+  set top [mean_clock_arrival clk slow]
+  utl::report [format "Clock balance: partitions %.3f ns (%.3f inside), top registers %.3f ns" \
+                 $partitions $::inside $top]
+  return [expr {$partitions - $top}]
+}
+
+# Delay cell for a gap (ns): the largest whose delay at the slow corner
+# fits into the gap, or a buffer where half of one fits
+proc delay_cell { gap } {
+  foreach {cell delay} {sg13g2_dlygate4sd3_1 0.80  sg13g2_dlygate4sd2_1 0.45
+                        sg13g2_dlygate4sd1_1 0.32  sg13g2_buf_2         0.18} {
+    if { $gap >= $delay } {
+      return $cell
+    }
+  }
+  if { $gap > 0.09 } {
+    return sg13g2_buf_2
+  }
+  return ""
+}
+
+# ----------------------------------------------------------------------------
+# Early leaves
+# ----------------------------------------------------------------------------
+
+# Delay cells in front of a group of clock pins, one a round, until the
+# group is within half a buffer of its aim
+proc delay_pins { groups aims } {
+  for { set round 0 } { $round < 8 } { incr round } {
+    set added 0
+    foreach {name pins} $groups {
+      set cell [delay_cell [expr {[dict get $aims $name] - [pin_arrival [lindex $pins 0]]}]]
+      if { $cell == "" } {
+        continue
+      }
+      set sum_x 0
+      set sum_y 0
+      foreach pin $pins {
+        lassign [[db_iterm $pin] getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set location [list [ord::dbu_to_microns [expr {$sum_x / [llength $pins]}]] \
+                         [ord::dbu_to_microns [expr {$sum_y / [llength $pins]}]]]
+      set buffer [insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
+                    -buffer_name clock_leaf_delay -net_name clk_leaf_delay]
+      set_dont_touch $buffer
+      incr added
+    }
+    if { $added == 0 } {
+      break
+    }
+    estimate_parasitics -placement
+    utl::report "Clock balance: round $round, $added groups delayed"
+  }
+}
+
+# The tree builder balances the branches behind clock gates only coarsely
+# against the registers that hang on the tree directly, which come out
+# early. Each early leaf net gets buffers in front of its registers. The
+# aim lies a little below the mean, so that only leaves far ahead of it
+# are delayed and the mean itself moves little.
+set top_mean [mean_clock_arrival clk slow]
+set groups {}
+set aims {}
+foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
+  set db_pin [db_iterm $pin]
+  if { [[$db_pin getInst] isBlock] } {
+    continue
+  }
+  set net [[$db_pin getNet] getName]
+  dict set aims $net [expr {$top_mean - 0.1}]
+  dict lappend groups $net $pin
+}
+delay_pins $groups $aims
+
+# ----------------------------------------------------------------------------
+# Delay line at the root
+# ----------------------------------------------------------------------------
+
+# Delay cells are added at the root until the two levels are within half
+# a buffer: behind the top level's tree root when the partitions'
+# registers come later, else in front of the four branch buffers, which
+# keeps the branches equal. Cells on the branches get the trunk's rule.
+set root [$block findInst clock_tree_root]
+lassign [$root getLocation] root_x root_y
+set location [list [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y]]
+set tree_net [[$root findITerm X] getNet]
+set branch_pins  {}
+set branch_cells {}
+foreach inst [$block getInsts] {
+  if { [string match clock_branch_u_* [$inst getName]] } {
+    lappend branch_pins  [get_pins [$inst getName]/A]
+    lappend branch_cells [get_cells [$inst getName]]
+  }
+}
+
+set gap [report_balance]
+set on_branches [expr {$gap < 0.0}]
+set inserted 0
+while { $inserted < 10 && ($gap < 0.0) == $on_branches } {
+  set cell [delay_cell [expr {abs($gap)}]]
+  if { $cell == "" } {
+    break
+  }
+  if { $on_branches } {
+    unset_dont_touch $branch_cells
+    [[db_iterm [lindex $branch_pins 0]] getNet] setDoNotTouch 0
+    set delay [insert_buffer -buffer_cell $cell -load_pins $branch_pins -location $location \
+                 -buffer_name clock_branch_delay -net_name clk_branch_delay]
+    set_dont_touch $branch_cells
+    foreach pin {A X} {
+      assign_ndr -ndr clock_double -net [[[[db_inst $delay] findITerm $pin] getNet] getName]
+    }
+  } else {
+    set delay [insert_buffer -buffer_cell $cell -net [$tree_net getName] -location $location \
+                 -buffer_name clock_delay -net_name clk_delay]
+  }
+  set_dont_touch $delay
+  estimate_parasitics -placement
+  set gap [report_balance]
+  incr inserted
+}
+utl::report [format "Clock balance: %d delay cells on the %s, %.3f ns left" $inserted \
+               [expr {$on_branches ? "branches" : "tree root"}] $gap]
+
+# ----------------------------------------------------------------------------
+# Frame SRAM clock lead
+# ----------------------------------------------------------------------------
+
+# The tree builder keeps the lead that the flow's SRAM views give, but
+# against the registers on the tree directly. Buffers in front of each
+# clock pin bring it to the lead ahead of the final mean.
+set lead 1.1
+set top_mean [mean_clock_arrival clk slow]
+set groups {}
+set aims {}
+foreach inst [$block getInsts] {
+  if { ![string match RM_IHPSG13_* [[$inst getMaster] getName]] } {
+    continue
+  }
+  foreach pin_name {A_CLK A_BIST_CLK} {
+    set name [$inst getName]/$pin_name
+    dict set groups $name [list [get_pins $name]]
+    dict set aims $name [expr {$top_mean - $lead}]
+  }
+}
+delay_pins $groups $aims
+
+# ----------------------------------------------------------------------------
+# Timing repair on the tree
+# ----------------------------------------------------------------------------
+
+# Port budgets now count from the new mean arrival
+source $::env(FLOW_SDC)
+estimate_parasitics -placement
+report_balance
+repair_timing_helper
+detailed_placement
+check_placement -verbose
