@@ -89,8 +89,11 @@ if { $::env(DESIGN_NAME) == "gdm_core" } {
   set count [llength [ports_of m_axis_*]]
   pin_group right [expr {($spine_low + $spine_high - $count * $pitch) / 2}] $pitch m_axis_*
 
+  # The register port climbs the central channel, so its pins stand as
+  # close as the pin placer takes them, one every 0.6 um, and most of
+  # them face the channel's mouth
   set channel_middle [expr {[ord::dbu_to_microns [$south xMax]] + $::center_channel / 2}]
-  set register_pitch 0.72
+  set register_pitch 0.6
   set count [llength [ports_of reg_req reg_we reg_addr* reg_wdata* reg_ack reg_rdata*]]
   pin_group bottom [expr {$channel_middle - $count * $register_pitch / 2}] $register_pitch \
     reg_req reg_we reg_addr* reg_wdata* reg_ack reg_rdata*

@@ -26,4 +26,39 @@ if { $::env(DESIGN_NAME) == "ebro_gdm" } {
     }
   }
   utl::report "Channels and east margin: $removed rows removed"
+
+  # The register port climbs the south channel from the south margin into
+  # the spine. The rows at both of its ends, in the margin and in the
+  # spine's first 20 um, are cut where they cross the channel, so that the
+  # channel's supply straps take no via stacks down to them there, which
+  # would close the vertical tracks that the port needs.
+  set height     [[[ord::get_db] findMaster gdm_core] getHeight]
+  set mouth_y    [ord::microns_to_dbu $::edge_margin]
+  set spine_y    [expr {$mouth_y + $height}]
+  set spine_band [ord::microns_to_dbu 20.0]
+  set cut 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if { [$box xMin] >= $channel_x0 || [$box xMax] <= $channel_x1 } {
+      continue
+    }
+    if { [$box yMax] > $mouth_y && ([$box yMin] < $spine_y || [$box yMin] >= $spine_y + $spine_band) } {
+      continue
+    }
+    set site    [$row getSite]
+    set step    [$row getSpacing]
+    set name    [$row getName]
+    set orient  [$row getOrient]
+    set start   [$box xMin]
+    set stop    [$box xMax]
+    set y       [$box yMin]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($channel_x0 - $start) / $step}]
+    set east_start [expr {$start + int(ceil(double($channel_x1 - $start) / $step)) * $step}]
+    set east_sites [expr {($stop - $east_start) / $step}]
+    odb::dbRow_create $block ${name}_west $site $start $y $orient HORIZONTAL $west_sites $step
+    odb::dbRow_create $block ${name}_east $site $east_start $y $orient HORIZONTAL $east_sites $step
+    incr cut
+  }
+  utl::report "South channel: $cut rows cut at its ends"
 }

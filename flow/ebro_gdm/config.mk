@@ -14,18 +14,28 @@ export COMMON_DIR      = $(PROJECT_DIR)/flow/common
 export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/ebro_gdm/synth/ebro_gdm.v
 export SDC_FILE            ?= $(DESIGN_DIR)/flow.sdc
 
-# Partition abstract, from the placed partition
-PARTITION = $(FLOW_WORK)/gdm_core/flow/results/ihp-sg13g2/gdm_core/base
+# Partition views: the hand-off views of the routed partition once they
+# exist, else the abstract of the placed partition
+PARTITION_VIEWS    = $(FLOW_WORK)/gdm_core/views
+PARTITION_ABSTRACT = $(FLOW_WORK)/gdm_core/flow/results/ihp-sg13g2/gdm_core/base
+PARTITION         ?= $(if $(wildcard $(PARTITION_VIEWS)/gdm_core.lef),$(PARTITION_VIEWS),$(PARTITION_ABSTRACT))
+PARTITION_TYP_LIB  = $(firstword $(wildcard $(PARTITION)/gdm_core_typ.lib) $(PARTITION)/gdm_core_slow.lib)
+PARTITION_GDS     ?= $(FLOW_WORK)/gdm_core/final/gdm_core.gds
+export PARTITION_SLOW_LIB = $(PARTITION)/gdm_core_slow.lib
 
 # Frame SRAM and partition views
-# SRAM timing views come from the kit itself, as in the partition.
+# SRAM timing views come from the kit itself, as in the partition. At the
+# slow and fast corners the flow reads a copy with the SRAM clock lead as
+# an insertion delay of the clock pins, which the tree builder then keeps.
 SRAM      = RM_IHPSG13_1P_256x64_c2_bm_bist
 SRAM_LIBS = $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/$(SRAM).lef $(PARTITION)/gdm_core.lef
-export ADDITIONAL_GDS       = $(PLATFORM_DIR)/gds/$(SRAM).gds
-export ADDITIONAL_SLOW_LIBS = $(SRAM_LIBS)/$(SRAM)_slow_1p08V_125C.lib $(PARTITION)/gdm_core_slow.lib
-export ADDITIONAL_FAST_LIBS = $(SRAM_LIBS)/$(SRAM)_fast_1p32V_m55C.lib $(PARTITION)/gdm_core_fast.lib
-export ADDITIONAL_TYP_LIBS  = $(SRAM_LIBS)/$(SRAM)_typ_1p20V_25C.lib $(PARTITION)/gdm_core_slow.lib
+SRAM_LEAD = $(FLOW_WORK)/ebro_gdm/sram_lead
+PARTITION_LEF ?= $(PARTITION)/gdm_core.lef
+export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/$(SRAM).lef $(PARTITION_LEF)
+export ADDITIONAL_GDS       = $(PLATFORM_DIR)/gds/$(SRAM).gds $(wildcard $(PARTITION_GDS))
+export ADDITIONAL_SLOW_LIBS = $(SRAM_LEAD)/$(SRAM)_slow_1p08V_125C.lib $(PARTITION_SLOW_LIB)
+export ADDITIONAL_FAST_LIBS = $(SRAM_LEAD)/$(SRAM)_fast_1p32V_m55C.lib $(PARTITION)/gdm_core_fast.lib
+export ADDITIONAL_TYP_LIBS  = $(SRAM_LIBS)/$(SRAM)_typ_1p20V_25C.lib $(PARTITION_TYP_LIB)
 export ADDITIONAL_LIBS      = $(ADDITIONAL_TYP_LIBS)
 
 # Corners
@@ -35,7 +45,7 @@ export CORNERS = slow fast
 export PRE_FLOORPLAN_TCL    = $(COMMON_DIR)/floorplan.tcl
 export MAKE_TRACKS          = $(COMMON_DIR)/tracks.tcl
 export FASTROUTE_TCL        = $(COMMON_DIR)/fastroute.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route.tcl
 export MIN_ROUTING_LAYER    = Metal2
 export MAX_ROUTING_LAYER    = TopMetal1
 
@@ -51,15 +61,20 @@ export POST_PDN_TCL        = $(COMMON_DIR)/supply_taps.tcl
 
 # Placement: chains after the first pass, then pins
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
-export PARTITION_CHAINS              = $(PARTITION)/scan_chains.txt
+export PARTITION_CHAINS              = $(PARTITION_ABSTRACT)/scan_chains.txt
 export PRE_IO_PLACEMENT_TCL          = $(COMMON_DIR)/pins.tcl
 export IO_PLACER_H                   = Metal3 Metal5
 export IO_PLACER_V                   = Metal2 Metal4
 export PLACE_DENSITY                 = 0.65
 
-# Clock tree
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# Clock tree: own trunk and branches, then the trees of the top level's
+# registers, balanced to the partitions before timing repair
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export PRE_CTS_TCL            = $(DESIGN_DIR)/clock_trunk.tcl
+export POST_CTS_TCL           = $(DESIGN_DIR)/clock_balance.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC               = $(DESIGN_DIR)/flow.sdc
 
 # Repair
 export HOLD_SLACK_MARGIN = 0.1
