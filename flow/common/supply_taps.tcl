@@ -17,7 +17,33 @@ set taps {
   VSS north {0.3333 0.6667}
   VSS south {0.1667 0.5 0.8333}
 }
+# Straps that the grid's channel repair runs over the die edge are cut
+# back to it
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if { [$box isVia] } {
+        continue
+      }
+      set x0 [expr {max([$box xMin], [$die xMin])}]
+      set y0 [expr {max([$box yMin], [$die yMin])}]
+      set x1 [expr {min([$box xMax], [$die xMax])}]
+      set y1 [expr {min([$box yMax], [$die yMax])}]
+      if { $x0 == [$box xMin] && $y0 == [$box yMin] && $x1 == [$box xMax] && $y1 == [$box yMax] } {
+        continue
+      }
+      set box_layer [$box getTechLayer]
+      set shape [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+      if { $x1 > $x0 && $y1 > $y0 } {
+        odb::dbSBox_create $swire $box_layer $x0 $y0 $x1 $y1 $shape
+      }
+    }
+  }
+}
+
 set tap_length [ord::microns_to_dbu 30.0]
+set cleared {}
 
 foreach {name edge fractions} $taps {
   set net [$block findNet $name]
@@ -40,18 +66,20 @@ foreach {name edge fractions} $taps {
     utl::error FLW 961 "supply_taps: no TopMetal2 strap of $name"
   }
 
-  # The grid's own pins at the strap ends give way to the taps
+  # The grid's own pins at the strap ends give way to the taps, once for
+  # each rail, so that the taps of its first edge stay
   set bterm [$block findBTerm $name]
-  if { $bterm != "NULL" } {
-    foreach bpin [$bterm getBPins] {
-      odb::dbBPin_destroy $bpin
-    }
-  } else {
+  if { $bterm == "NULL" } {
     set bterm [odb::dbBTerm_create $net $name]
     $bterm setIoType INOUT
     $bterm setSigType [$net getSigType]
     $bterm setSpecial
+  } elseif { $name ni $cleared } {
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
   }
+  lappend cleared $name
   foreach fraction $fractions {
     set x [expr {int($fraction * $width)}]
     set pin [odb::dbBPin_create $bterm]
