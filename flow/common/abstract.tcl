@@ -30,5 +30,8 @@ set_clock_latency -source 0 [all_clocks]
 set design [[ord::get_db_block] getName]
 write_timing_model -library_name ${design}_$::env(CORNER) $::env(OUTPUT_DIR)/${design}_$::env(CORNER).lib
 if { ![info exists ::env(SKIP_LEF)] } {
-  write_abstract_lef -bloat_occupied_layers $::env(OUTPUT_DIR)/$design.lef
+  # Shapes are grown until they merge, rather than every occupied layer
+  # being closed over the whole block: a closed layer also covers the
+  # block's own pins, and the top level's router then finds no way in.
+  write_abstract_lef -bloat_factor 10 $::env(OUTPUT_DIR)/$design.lef
 }
