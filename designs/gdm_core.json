@@ -55,11 +55,16 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 6,
+    "seconds": 30,
     "timescale": "1ns/1ps",
     "instance": "dut.u_core0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=registers +seed=2",
+      "+test=framing +seed=3",
+      "+test=resets +seed=4",
+      "+test=history +seed=6",
+      "+test=bist +seed=7"
     ]
   },
   "spec": "doc/specification.rst",
