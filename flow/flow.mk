@@ -300,3 +300,70 @@ place-ebro_gdm: $(EBRO_GDM_INPUTS)
 
 picture-ebro_gdm: $(call flow_views,ebro_gdm)
 	$(call flow_picture,ebro_gdm,3_place,place,1000)
+
+# SRAM views with the clock lead, for the flow only
+EBRO_GDM_SRAM      := RM_IHPSG13_1P_256x64_c2_bm_bist
+EBRO_GDM_SRAM_KIT  := $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+EBRO_GDM_SRAM_LEAD := $(FLOW_WORK)/ebro_gdm/sram_lead
+EBRO_GDM_LEAD_LIBS := $(EBRO_GDM_SRAM_LEAD)/$(EBRO_GDM_SRAM)_slow_1p08V_125C.lib \
+                      $(EBRO_GDM_SRAM_LEAD)/$(EBRO_GDM_SRAM)_fast_1p32V_m55C.lib
+
+$(EBRO_GDM_SRAM_LEAD)/$(EBRO_GDM_SRAM)_slow_1p08V_125C.lib: \
+    $(EBRO_GDM_SRAM_KIT)/$(EBRO_GDM_SRAM)_slow_1p08V_125C.lib $(FLOW_DIR)/common/sram_lead.tcl
+	tclsh $(FLOW_DIR)/common/sram_lead.tcl $< $@ 1.10
+
+$(EBRO_GDM_SRAM_LEAD)/$(EBRO_GDM_SRAM)_fast_1p32V_m55C.lib: \
+    $(EBRO_GDM_SRAM_KIT)/$(EBRO_GDM_SRAM)_fast_1p32V_m55C.lib $(FLOW_DIR)/common/sram_lead.tcl
+	tclsh $(FLOW_DIR)/common/sram_lead.tcl $< $@ 0.55
+
+# Insertion delay, skew, port registers and SRAM lead at the slow and fast
+# corner, with the partitions' views that the flow read
+define flow_top_clock_report
+. $(call flow_views,ebro_gdm) && for corner in slow fast; do \
+  libs=$${corner^^}_LIB_FILES; partition=$$(echo $${!libs} | tr ' ' '\n' | grep gdm_core_); \
+  CORNER=$$corner LIB_FILES="$$(echo $${!libs} | sed 's|$(EBRO_GDM_SRAM_LEAD)|$(EBRO_GDM_SRAM_KIT)|')" \
+  PARTITION_LIB=$$partition ODB_FILE=$(EBRO_GDM_RESULTS)/$(1).odb \
+  MODE_SDC=$(FLOW_ROOT)/constraints/ebro_gdm.sdc PARASITICS=$(2) $(3) \
+  $(or $(OPENROAD_EXE),$(FLOW_VIEWER)) -no_init -exit $(FLOW_DIR)/ebro_gdm/clock_report.tcl || exit 1; \
+done > $(call flow_work,ebro_gdm)/$(1).clock.rpt 2>&1
+grep '^CLOCK\|^LEAD' $(call flow_work,ebro_gdm)/$(1).clock.rpt
+endef
+
+.PHONY: cts-ebro_gdm grt-ebro_gdm route-ebro_gdm final-ebro_gdm picture-ebro_gdm-route
+
+# Trunk, branches and trees, then repair on the tree's port budgets
+cts-ebro_gdm: $(EBRO_GDM_INPUTS) $(EBRO_GDM_LEAD_LIBS)
+	$(call flow_orfs,ebro_gdm) cts
+	$(call flow_report_modes,ebro_gdm,4_cts)
+	$(call flow_top_clock_report,4_cts,placement)
+
+# Global route with the partitions' antenna diodes; detailed routing
+# starts only from a global route without overflow
+grt-ebro_gdm: $(EBRO_GDM_INPUTS) $(EBRO_GDM_LEAD_LIBS)
+	$(call flow_orfs,ebro_gdm) grt
+	grep -A9 'Final congestion report' $(call flow_work,ebro_gdm)/logs/ihp-sg13g2/ebro_gdm/base/5_1_grt.log | tail -10
+	$(call flow_top_clock_report,5_1_grt,global_routing)
+
+route-ebro_gdm: $(EBRO_GDM_INPUTS) $(EBRO_GDM_LEAD_LIBS)
+	$(call flow_orfs,ebro_gdm) route
+
+# Fill, extraction, the final report and the GDS with the partitions and
+# frame SRAMs merged, then the files that sign-off reads
+EBRO_GDM_FINAL := $(FLOW_WORK)/ebro_gdm/final
+
+$(EBRO_GDM_FINAL)/ebro_gdm.gds: $(EBRO_GDM_INPUTS) $(EBRO_GDM_LEAD_LIBS) \
+    $(FLOW_WORK)/gdm_core/views/gdm_core.lef $(FLOW_WORK)/gdm_core/final/gdm_core.gds
+	$(call flow_orfs,ebro_gdm) finish
+	mkdir -p $(EBRO_GDM_FINAL)
+	cp $(EBRO_GDM_RESULTS)/6_final.def  $(EBRO_GDM_FINAL)/ebro_gdm.def
+	cp $(EBRO_GDM_RESULTS)/6_final.v    $(EBRO_GDM_FINAL)/ebro_gdm.v
+	cp $(EBRO_GDM_RESULTS)/6_final.spef $(EBRO_GDM_FINAL)/ebro_gdm.spef
+	cp $(EBRO_GDM_RESULTS)/6_final.gds  $@
+	$(call flow_top_clock_report,6_final,placement,SPEF_FILE=$(EBRO_GDM_RESULTS)/6_final.spef)
+
+final-ebro_gdm: $(EBRO_GDM_FINAL)/ebro_gdm.gds
+
+SIGNOFF_BUILD += $(EBRO_GDM_FINAL)/ebro_gdm.gds
+
+picture-ebro_gdm-route: $(call flow_views,ebro_gdm)
+	$(call flow_picture,ebro_gdm,6_final,route,800)
