@@ -60,8 +60,12 @@ if { $top_netlist == "" || $core_netlist == "" } {
 
 # The partitions are the instances of gdm_core in the top's netlist
 set netlist_file [open $top_netlist]
-set partitions [dict values [regexp -all -line -inline {^\s*gdm_core\s+(\S+)\s*\(} [read $netlist_file]]]
+set top_text [read $netlist_file]
 close $netlist_file
+set partitions [dict values [regexp -all -line -inline {^\s*gdm_core\s+(\S+)\s*\(} $top_text]]
+if { [regexp -line {^\s*module\s+gdm_core\M} $top_text] } {
+  fail "$top_netlist defines gdm_core itself, which would hide the partition's netlist"
+}
 if { [llength $partitions] != 4 } {
   fail "[llength $partitions] instances of gdm_core in $top_netlist, expected 4"
 }
