@@ -7,7 +7,16 @@ set block [ord::get_db_block]
 # Port budgets follow the tree from here on
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
-estimate_parasitics -placement
+
+# The tree is balanced on global routes, because the estimate from the
+# placement left the far ends of the spine about 0.4 ns later once routed
+lassign $::env(ROUTING_LAYERS) ::env(MIN_ROUTING_LAYER) ::env(MAX_ROUTING_LAYER)
+source [file join $::env(COMMON_DIR) fastroute.tcl]
+proc update_parasitics {} {
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+}
+update_parasitics
 
 # Clock tree latency that a Liberty file gives a clock pin of a cell
 proc liberty_latency { file cell pin } {
@@ -24,7 +33,7 @@ proc liberty_latency { file cell pin } {
       set in_pin [expr {$name eq $pin}]
     } elseif { $in_pin && [regexp {timing_type\s*:\s*max_clock_tree_path} $line] } {
       set in_path 1
-    } elseif { $in_path && [regexp {values\s*\(\s*"([-0-9.eE]+)"} $line -> value] } {
+    } elseif { $in_path && [regexp {values\s*\(\s*"([-0-9.eE]+)} $line -> value] } {
       return $value
     }
   }
@@ -117,28 +126,34 @@ proc delay_pins { groups aims } {
     if { $added == 0 } {
       break
     }
-    estimate_parasitics -placement
+    update_parasitics
     utl::report "Clock balance: round $round, $added groups delayed"
   }
 }
 
 # The tree builder balances the branches behind clock gates only coarsely
-# against the registers that hang on the tree directly, which come out
-# early. Each early leaf net gets buffers in front of its registers. The
-# aim lies a little below the mean, so that only leaves far ahead of it
-# are delayed and the mean itself moves little.
-set top_mean [mean_clock_arrival clk slow]
+# against the registers that hang on the tree directly, and the leaves at
+# the ends of the spine come out late. Every leaf net more than 0.28 ns
+# ahead of the latest gets delay cells in front of its registers, or more
+# than 0.1 ns ahead of the mean where the spread is smaller.
 set groups {}
-set aims {}
 foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
   set db_pin [db_iterm $pin]
   if { [[$db_pin getInst] isBlock] } {
     continue
   }
-  set net [[$db_pin getNet] getName]
-  dict set aims $net [expr {$top_mean - 0.1}]
-  dict lappend groups $net $pin
+  dict lappend groups [[$db_pin getNet] getName] $pin
 }
+set latest 0.0
+foreach {net pins} $groups {
+  set latest [expr {max($latest, [pin_arrival [lindex $pins 0]])}]
+}
+set register_aim [expr {max([mean_clock_arrival clk slow] - 0.1, $latest - 0.28)}]
+set aims {}
+foreach net [dict keys $groups] {
+  dict set aims $net $register_aim
+}
+utl::report [format "Clock balance: latest leaf %.3f ns, leaves aim at %.3f ns" $latest $register_aim]
 delay_pins $groups $aims
 
 # ----------------------------------------------------------------------------
@@ -148,10 +163,13 @@ delay_pins $groups $aims
 # Delay cells are added at the root until the two levels are within half
 # a buffer: behind the top level's tree root when the partitions'
 # registers come later, else in front of the four branch buffers, which
-# keeps the branches equal. Cells on the branches get the trunk's rule.
+# keeps the branches equal. Cells on the branches get the trunk's rule,
+# and stand 12 um north of the root, because the wide nets of the rule
+# crowded the tracks at the root itself.
 set root [$block findInst clock_tree_root]
 lassign [$root getLocation] root_x root_y
 set location [list [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y]]
+set branch_location [list [ord::dbu_to_microns $root_x] [expr {[ord::dbu_to_microns $root_y] + 12.0}]]
 set tree_net [[$root findITerm X] getNet]
 set branch_pins  {}
 set branch_cells {}
@@ -173,7 +191,7 @@ while { $inserted < 10 && ($gap < 0.0) == $on_branches } {
   if { $on_branches } {
     unset_dont_touch $branch_cells
     [[db_iterm [lindex $branch_pins 0]] getNet] setDoNotTouch 0
-    set delay [insert_buffer -buffer_cell $cell -load_pins $branch_pins -location $location \
+    set delay [insert_buffer -buffer_cell $cell -load_pins $branch_pins -location $branch_location \
                  -buffer_name clock_branch_delay -net_name clk_branch_delay]
     set_dont_touch $branch_cells
     foreach pin {A X} {
@@ -184,7 +202,7 @@ while { $inserted < 10 && ($gap < 0.0) == $on_branches } {
                  -buffer_name clock_delay -net_name clk_delay]
   }
   set_dont_touch $delay
-  estimate_parasitics -placement
+  update_parasitics
   set gap [report_balance]
   incr inserted
 }

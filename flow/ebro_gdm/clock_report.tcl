@@ -47,7 +47,7 @@ proc liberty_latency { file cell pin } {
       set in_pin [expr {$name eq $pin}]
     } elseif { $in_pin && [regexp {timing_type\s*:\s*max_clock_tree_path} $line] } {
       set in_path 1
-    } elseif { $in_path && [regexp {values\s*\(\s*"([-0-9.eE]+)"} $line -> value] } {
+    } elseif { $in_path && [regexp {values\s*\(\s*"([-0-9.eE]+)} $line -> value] } {
       return $value
     }
   }

@@ -75,6 +75,7 @@ export PRE_CTS_TCL            = $(DESIGN_DIR)/clock_trunk.tcl
 export POST_CTS_TCL           = $(DESIGN_DIR)/clock_balance.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC               = $(DESIGN_DIR)/flow.sdc
+export ROUTING_LAYERS         = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 
 # Repair
 export HOLD_SLACK_MARGIN = 0.1
