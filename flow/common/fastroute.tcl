@@ -15,7 +15,7 @@ if { $::env(DESIGN_NAME) == "gdm_core" } {
   set_global_routing_layer_adjustment Metal3 0.45
   set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.05
 } else {
-  set_global_routing_layer_adjustment Metal2-Metal3 0.15
+  set_global_routing_layer_adjustment Metal2-Metal3 0.1
   set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.0
 }
 

@@ -28,21 +28,30 @@ if { $::env(DESIGN_NAME) == "ebro_gdm" } {
   utl::report "Channels and east margin: $removed rows removed"
 
   # The register port climbs the south channel from the south margin into
-  # the spine. The rows at both of its ends, in the margin and in the
-  # spine's first 20 um, are cut where they cross the channel, so that the
-  # channel's supply straps take no via stacks down to them there, which
-  # would close the vertical tracks that the port needs.
+  # the spine. The rows at both of its ends are cut where they cross the
+  # channel, so that the channel's supply straps take no via stacks down to
+  # them there, which would close the vertical tracks that the port needs:
+  # in the spine's first 20 um, and in the south margin for 200 um on
+  # either side, which also keeps the port's buffers out of the margin,
+  # where their wires crowded the channel's mouth.
   set height     [[[ord::get_db] findMaster gdm_core] getHeight]
   set mouth_y    [ord::microns_to_dbu $::edge_margin]
   set spine_y    [expr {$mouth_y + $height}]
   set spine_band [ord::microns_to_dbu 20.0]
+  set reach      [ord::microns_to_dbu 200.0]
   set cut 0
   foreach row [$block getRows] {
     set box [$row getBBox]
-    if { [$box xMin] >= $channel_x0 || [$box xMax] <= $channel_x1 } {
+    if { [$box yMax] <= $mouth_y } {
+      set gap_x0 [expr {$channel_x0 - $reach}]
+      set gap_x1 [expr {$channel_x1 + $reach}]
+    } elseif { [$box yMin] >= $spine_y && [$box yMin] < $spine_y + $spine_band } {
+      set gap_x0 $channel_x0
+      set gap_x1 $channel_x1
+    } else {
       continue
     }
-    if { [$box yMax] > $mouth_y && ([$box yMin] < $spine_y || [$box yMin] >= $spine_y + $spine_band) } {
+    if { [$box xMin] >= $gap_x0 || [$box xMax] <= $gap_x1 } {
       continue
     }
     set site    [$row getSite]
@@ -53,8 +62,8 @@ if { $::env(DESIGN_NAME) == "ebro_gdm" } {
     set stop    [$box xMax]
     set y       [$box yMin]
     odb::dbRow_destroy $row
-    set west_sites [expr {($channel_x0 - $start) / $step}]
-    set east_start [expr {$start + int(ceil(double($channel_x1 - $start) / $step)) * $step}]
+    set west_sites [expr {($gap_x0 - $start) / $step}]
+    set east_start [expr {$start + int(ceil(double($gap_x1 - $start) / $step)) * $step}]
     set east_sites [expr {($stop - $east_start) / $step}]
     odb::dbRow_create $block ${name}_west $site $start $y $orient HORIZONTAL $west_sites $step
     odb::dbRow_create $block ${name}_east $site $east_start $y $orient HORIZONTAL $east_sites $step
