@@ -14,8 +14,9 @@ top level. Its master is the NW instance ``u_core1`` in orientation R0: the
 SRAM column stands in the outer (NW) corner, and the logic forms an L on
 the east and south sides, towards the die center. The pins lie on the
 south edge, which faces the spine, near the east end, which faces the
-central channel. All figures below come from the run place-gdm_core-5 of
-*First placements of the partition*.
+central channel. All figures below come from the netlist at 14 CORDIC
+iterations and its run place-gdm_core-6 of *Clock tree, routing and views
+of the partition*, unless another run is named.
 
 .. figure:: img/gdm_core_place.png
 
@@ -39,20 +40,20 @@ when the partition width W and height H satisfy the following relation::
 
 so H is the positive root of 1.6 H^2 + 217.52 H = core area. H is rounded
 up to whole rows (3.78 um) and W up to whole sites (0.48 um), which keeps
-pins on the routing grid in every orientation. The derivation on the first
-synthesized netlist is given in the following table.
+pins on the routing grid in every orientation. The derivation on the
+netlist at 14 CORDIC iterations is given in the following table.
 
 =========================================  ==============
 Item                                       Value
 =========================================  ==============
-flip-flops, each as its scan twin          2,256
-cell area                                  255,985 um2
-with 15% for tree, repair and hold         294,382 um2
-cell area over 52%                         566,119 um2
+flip-flops, each as its scan twin          2,330
+cell area                                  266,417 um2
+with 15% for tree, repair and hold         306,380 um2
+cell area over 52%                         589,192 um2
 SRAM column and halos, less the channel    430,179 um2
-core area                                  996,299 um2
-outline (W x H)                            1,379.04 x 725.76 um
-utilization at the outline                 51.6%
+core area                                  1,019,372 um2
+outline (W x H)                            1,391.04 x 733.32 um
+utilization at the outline                 51.9%
 =========================================  ==============
 
 The core coincides with the die. The SRAM column needs at least 611.46 um
@@ -73,9 +74,9 @@ master's coordinates.
 ===========  ===================================  ===========  ========================
 Instance     Macro                                Orientation  Lower left (um)
 ===========  ===================================  ===========  ========================
-``u_ref0``   RM_IHPSG13_1P_512x64_c2_bm_bist      R0           (0.42, 534.42)
-``u_ref1``   RM_IHPSG13_1P_512x64_c2_bm_bist      MX           (0.42, 243.08)
-``u_hist``   RM_IHPSG13_1P_256x64_c2_bm_bist      R0           (0.42, 114.30)
+``u_ref0``   RM_IHPSG13_1P_512x64_c2_bm_bist      R0           (0.42, 541.98)
+``u_ref1``   RM_IHPSG13_1P_512x64_c2_bm_bist      MX           (0.42, 250.64)
+``u_hist``   RM_IHPSG13_1P_256x64_c2_bm_bist      R0           (0.42, 121.86)
 ===========  ===================================  ===========  ========================
 
 The column is flush with the north edge and 0.42 um off the west edge,
@@ -106,7 +107,7 @@ Group                                                  Pins   Edge
 ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``  6      south, west end
 =====================================================  =====  ====================
 
-``clk`` is the pin nearest the corner, at x = 1,365.6 um, so that the four
+``clk`` is the pin nearest the corner, at x = 1,378.08 um, so that the four
 branches from the die center are of equal length (section 2.5).
 
 1.4 Power grid
@@ -149,7 +150,7 @@ flow reads the kit's own Liberty of the SRAMs, as synthesis does.
 The flip-flops are replaced by their scan twins after the floorplan and
 stitched by location after the first global placement: a serpentine over
 bands 30 um high, cut into two chains of equal length. A synchronizer's
-first stage never ends a chain. The partition has two chains of 1,128
+first stage never ends a chain. The partition has two chains of 1,165
 flip-flops each.
 
 1.7 Clock tree
@@ -240,7 +241,11 @@ Instance                Orientation  Lower left (um)           Halo
 
 The rows of the central channels and of the east margin beside the
 partitions are removed. Their supply straps then need no via stacks down
-to Metal1, and the output logic stays in the spine next to its pins.
+to Metal1, and the output logic stays in the spine next to its pins. The
+rows of the spine's first 20 um above the south partitions are cut where
+they cross the south channel, and those of the south margin for 200 um on
+either side of it. This keeps the channel's vertical tracks open at both
+ends for the register port, and its port buffers out of the margin.
 
 2.3 Pins
 --------
@@ -255,7 +260,7 @@ Interface                                          Edge    Place
 ``s1_axis_*``, then ``s2_axis_*``                  west    upwards from the spine's north side
 ``s0_axis_*``, then ``s3_axis_*``                  west    downwards from the spine's south side
 ``m_axis_*``                                       east    centered on the spine
-register port (``reg_req`` to ``reg_rdata``)       south   centered on the south channel, 0.72 um
+register port (``reg_req`` to ``reg_rdata``)       south   centered on the south channel, 0.6 um
 ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``     south   from 2 um off the SW corner
 test and BIST pins                                 south   after the clocks, within the west margin
 =================================================  ======  ===========================================
@@ -302,12 +307,32 @@ VSS     south   480.7, 1,441.7, 2,402.7     10.0
 ----------------
 
 ``clk`` enters on the south edge 9 um from the SW corner and runs as a
-trunk up the west margin to the spine's center line (y = 901.5 um), then
-along the spine to the root at the die center (1,441.7, 901.5 um), about
-2.33 mm in all. Each partition's ``clk`` pin lies at 16.1 um west or east
-of the center and 160.7 um above or below it, so the four branches are of
-equal length (176.7 um in Manhattan distance). ``reg_clk`` enters beside
-``clk`` and stays in the spine.
+trunk up the middle of the west margin (x = 30 um), between its supply
+straps, to the spine's center line (y = 901.5 um), then along the spine to
+the root. The root is the center of the four partitions' ``clk`` pins,
+(1,451.5, 901.5 um), which lies on the central channel's axis, 9.8 um east
+of the die center because the west margin is wider than the east one.
+Each ``clk`` pin lies 25.9 um west or east of the root and 161.0 um above
+or below it, so the four branches are of equal length (186.9 um in
+Manhattan distance). The trunk is about 2.31 mm long.
+
+The trunk's buffers are placed by the clock script at equal steps of
+about 290 um, the first beside the port and the last at the root, and
+four branch buffers and the root buffer of the top level's own tree stand
+at the root. The trunk and branch nets carry a non-default rule of double
+width and double spacing, and the top level's clock nets route on Metal4
+and Metal5. ``reg_clk`` enters beside ``clk`` and its tree stays in the
+spine.
+
+The top level's tree is built from its root buffer and balanced to the
+partitions' registers in three steps. Leaf nets whose registers come more
+than 0.1 ns ahead of the mean get delay cells in front of them. A delay
+line at the root then brings the two levels together: behind the tree's
+root buffer when the partitions' registers come later, else in front of
+the four branch buffers, which keeps the branches equal. The latency
+inside a partition is taken from its Liberty (``max_clock_tree_path``).
+Last, the frame SRAMs' clock pins get delay cells until they lead the
+mean register arrival by 1.1 ns at the slow corner.
 
 2.6 Scan chains
 ---------------
