@@ -108,11 +108,32 @@ set_propagated_clock [all_clocks]
 # Annotation
 # ----------------------------------------------------------------------------
 
-set annotation [captured report_parasitic_annotation]
-puts [string trim $annotation]
+# Tie cells drive constants, whose nets may be left without wires
+set annotation [captured report_parasitic_annotation -report_unannotated]
+set kind ""
+set counts [dict create unannotated 0 partially 0 ties 0]
 foreach line [split $annotation "\n"] {
-  if { [regexp {Found (\d+) (unannotated|partially unannotated) drivers} $line -> count kind] && $count > 0 } {
-    fail "$count drivers $kind"
+  if { [regexp {Found \d+ unannotated} $line] } {
+    set kind unannotated
+  } elseif { [regexp {Found \d+ partially} $line] } {
+    set kind partially
+  } elseif { $kind != "" && [string trim $line] != "" } {
+    set pin [get_pins -quiet [string trim $line]]
+    if { $pin != "" && [string match -nocase *tie* [get_property [get_property $pin instance] ref_name]] } {
+      dict incr counts ties
+    } else {
+      dict incr counts $kind
+      if { [dict get $counts $kind] <= 10 } {
+        puts "  $kind: [string trim $line]"
+      }
+    }
+  }
+}
+puts "parasitics: [dict get $counts unannotated] drivers unannotated,\
+      [dict get $counts partially] in part, [dict get $counts ties] tie cells left out"
+foreach kind {unannotated partially} {
+  if { [dict get $counts $kind] > 0 } {
+    fail "[dict get $counts $kind] drivers [expr {$kind == "partially" ? "partially annotated" : "unannotated"}]"
   }
 }
 
@@ -120,4 +141,5 @@ set report [open $::env(REPORT_FILE) w]
 puts $report "$::check, mode $mode, corner $corner"
 puts $report "top    [file normalize $top_netlist] $top_spef"
 puts $report "level  [file normalize $core_netlist] $core_spef ($partitions)"
-puts $report [string trim $annotation]
+puts $report "parasitics: [dict get $counts unannotated] drivers unannotated, [dict get $counts partially] in part,\
+  [dict get $counts ties] tie cells left out"
