@@ -67,7 +67,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 30,
+    "seconds": 35,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

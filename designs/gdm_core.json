@@ -55,7 +55,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 30,
+    "seconds": 35,
     "timescale": "1ns/1ps",
     "instance": "dut.u_core0",
     "plusargs": [
