@@ -68,6 +68,12 @@ proc db_inst { inst } {
 # inside the partition, which their Liberty gives
 set ::inside [liberty_latency $::env(PARTITION_SLOW_LIB) gdm_core clk]
 
+# Once extracted, the top level's long tree arrived about 0.19 ns later
+# than on global routes, against 0.02 ns on the short branches and the
+# frame SRAMs, so the partitions and the SRAM lead aim that much behind
+# the top level's mean
+set ::top_shift 0.15
+
 proc report_balance {} {
   set sum 0.0
   foreach core {u_core0 u_core1 u_core2 u_core3} {
@@ -77,7 +83,7 @@ proc report_balance {} {
   set top [mean_clock_arrival clk slow]
   utl::report [format "Clock balance: partitions %.3f ns (%.3f inside), top registers %.3f ns" \
                  $partitions $::inside $top]
-  return [expr {$partitions - $top}]
+  return [expr {$partitions - $top - $::top_shift}]
 }
 
 # Delay cell for a gap (ns): the largest whose delay at the slow corner
@@ -133,7 +139,7 @@ proc delay_pins { groups aims } {
 
 # The tree builder balances the branches behind clock gates only coarsely
 # against the registers that hang on the tree directly, and the leaves at
-# the ends of the spine come out late. Every leaf net more than 0.28 ns
+# the ends of the spine come out late. Every leaf net more than 0.2 ns
 # ahead of the latest gets delay cells in front of its registers, or more
 # than 0.1 ns ahead of the mean where the spread is smaller.
 set groups {}
@@ -148,7 +154,7 @@ set latest 0.0
 foreach {net pins} $groups {
   set latest [expr {max($latest, [pin_arrival [lindex $pins 0]])}]
 }
-set register_aim [expr {max([mean_clock_arrival clk slow] - 0.1, $latest - 0.28)}]
+set register_aim [expr {max([mean_clock_arrival clk slow] - 0.1, $latest - 0.2)}]
 set aims {}
 foreach net [dict keys $groups] {
   dict set aims $net $register_aim
@@ -227,7 +233,7 @@ foreach inst [$block getInsts] {
   foreach pin_name {A_CLK A_BIST_CLK} {
     set name [$inst getName]/$pin_name
     dict set groups $name [list [get_pins $name]]
-    dict set aims $name [expr {$top_mean - $lead}]
+    dict set aims $name [expr {$top_mean + $::top_shift - $lead}]
   }
 }
 delay_pins $groups $aims

@@ -78,7 +78,13 @@ export FLOW_SDC               = $(DESIGN_DIR)/flow.sdc
 export ROUTING_LAYERS         = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 
 # Repair
-export HOLD_SLACK_MARGIN = 0.1
+# Once extracted, the clock at the far ends of the spine arrived about
+# 0.2 ns later than on global routes, and the bin inputs there missed hold
+# by 0.09 ns after a repair with 0.1 ns of margin.
+export HOLD_SLACK_MARGIN = 0.2
+
+# Routing: nets left with markers are routed again
+export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/route_mend.tcl
 
 # Fill without decap cells
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
