@@ -131,19 +131,19 @@ set_output_delay {*}$register_clock -min 0.000                             $regi
 # in their own domain. Their spread is bounded to one clk period so that a
 # reset reaches every register it clears within a core clock cycle.
 set reset_inputs [get_ports {rst_n reg_rst_n}]
-# asynchronous resets, bounded to one clk period of spread
-set_max_delay -ignore_clock_latency $clk_period -from $reset_inputs
-
 if {!$test_value} {
+  # asynchronous resets, bounded to one clk period of spread
+  set_max_delay -ignore_clock_latency $clk_period -from $reset_inputs
   # the synchronizers take the release, so the resets have no hold relation
   set_false_path -hold -from $reset_inputs
 }
 
 # In test mode the synchronizers are bypassed and the tester drives each
 # reset straight to the registers, in step with the clock of its domain.
-# The resets are then clocked inputs at the mean arrival and keep their hold
-# check. The partitions' models time rst_n by setup and hold, and without a
-# clocked arrival the timer counts their rst_n pins as unconstrained.
+# The resets are then clocked inputs at the mean arrival, timed for setup,
+# recovery, hold and removal like any other port. The partitions' models
+# time rst_n by setup and hold, and without a clocked arrival the timer
+# counts their rst_n pins as unconstrained.
 if {$test_value} {
   set_input_delay {*}$core_clock     0.000 [get_ports rst_n]
   set_input_delay {*}$register_clock 0.000 [get_ports reg_rst_n]

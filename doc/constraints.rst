@@ -202,13 +202,14 @@ register it clears within a core clock cycle.
 
 In test mode the synchronizers are bypassed, and the tester drives each
 reset straight to the registers of its domain, in step with that clock.
-The same bound covers the direct path to every flip-flop, and each reset
-is then a clocked input with 0 ns of input delay at the mean arrival of
-its clock, which keeps its hold check. The clocked arrival is needed
+Each reset is then a clocked input with 0 ns of input delay at the mean
+arrival of its clock, timed for setup, recovery, hold and removal like any
+other port, and the bound does not apply. The clocked arrival is needed
 because the partitions' models time ``rst_n`` by setup and hold against
 ``clk``. From an input without a clocked arrival the timer counts their
 ``rst_n`` pins as unconstrained endpoints in ``scan_shift`` and
-``scan_capture``.
+``scan_capture``, and a bound from a clocked input would count the mean
+clock latency against the one period.
 
 The register port crosses between ``reg_clk`` and ``clk`` by a
 request and reply handshake of levels through two-flop synchronizers. The
@@ -233,7 +234,8 @@ Exception                                        Level     Reason
 ===============================================  ========  ========================================
 case analysis on ``test_mode``, ``scan_en``      both      static within a mode
 case analysis on ``mbist_mode``                  top       held through a whole BIST run
-``set_max_delay`` from ``rst_n``, ``reg_rst_n``  top       asynchronous, released by synchronizers
+``set_max_delay`` from the resets, ``func``      top       asynchronous, released by synchronizers
+and ``mbist``
 ``set_false_path -hold`` from the resets,        top       release is taken by the synchronizers
 ``func`` and ``mbist``
 ``set_max_delay`` between ``clk`` and            top       handshake through synchronizers, with
