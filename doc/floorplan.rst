@@ -308,13 +308,14 @@ VSS     south   480.7, 1,441.7, 2,402.7     10.0
 
 ``clk`` enters on the south edge 9 um from the SW corner and runs as a
 trunk up the middle of the west margin (x = 30 um), between its supply
-straps, to the spine's center line (y = 901.5 um), then along the spine to
-the root. The root is the center of the four partitions' ``clk`` pins,
-(1,451.5, 901.5 um), which lies on the central channel's axis, 9.8 um east
-of the die center because the west margin is wider than the east one.
-Each ``clk`` pin lies 25.9 um west or east of the root and 161.0 um above
-or below it, so the four branches are of equal length (186.9 um in
-Manhattan distance). The trunk is about 2.31 mm long.
+straps, to the spine's center line, then along the spine to the root. The
+root is the center of the four partitions' ``clk`` pins, which lies on the
+central channel's axis, 9.8 um east of the die center because the west
+margin is wider than the east one. Each ``clk`` pin lies 25.4 um west or
+east of the root and 161.0 um above or below it, so the four branches are
+of equal length (186.5 um in Manhattan distance). With the partition of 14
+CORDIC iterations (1,391.04 x 733.32 um) the root is at (1,463.5, 909.1 um)
+and the trunk is 2.33 mm long.
 
 The trunk's buffers are placed by the clock script at equal steps of
 about 290 um, the first beside the port and the last at the root, and
@@ -325,14 +326,17 @@ and Metal5. ``reg_clk`` enters beside ``clk`` and its tree stays in the
 spine.
 
 The top level's tree is built from its root buffer and balanced to the
-partitions' registers in three steps. Leaf nets whose registers come more
-than 0.1 ns ahead of the mean get delay cells in front of them. A delay
-line at the root then brings the two levels together: behind the tree's
-root buffer when the partitions' registers come later, else in front of
-the four branch buffers, which keeps the branches equal. The latency
-inside a partition is taken from its Liberty (``max_clock_tree_path``).
-Last, the frame SRAMs' clock pins get delay cells until they lead the
-mean register arrival by 1.1 ns at the slow corner.
+partitions' registers in three steps, on global routes. Leaf nets whose
+registers come more than 0.2 ns ahead of the latest leaf get delay cells
+in front of them. A delay line at the root then brings the two levels
+together: behind the tree's root buffer when the partitions' registers
+come later, else in front of the four branch buffers, 12 um north of the
+root, which keeps the branches equal. The latency inside a partition is
+taken from its Liberty (``max_clock_tree_path``). Last, the frame SRAMs'
+clock pins get delay cells until they lead the mean register arrival by
+1.1 ns at the slow corner. Because the extracted top-level tree arrives
+about 0.15 ns later than on global routes, the partitions and the SRAM
+lead aim that much behind the top level's mean.
 
 2.6 Scan chains
 ---------------
