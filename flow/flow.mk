@@ -365,5 +365,8 @@ final-ebro_gdm: $(EBRO_GDM_FINAL)/ebro_gdm.gds
 
 SIGNOFF_BUILD += $(EBRO_GDM_FINAL)/ebro_gdm.gds
 
+# Picture of the routed top level, wires shown
 picture-ebro_gdm-route: $(call flow_views,ebro_gdm)
-	$(call flow_picture,ebro_gdm,6_final,route,800)
+	. $(call flow_views,ebro_gdm) && DEF_FILE=$(EBRO_GDM_RESULTS)/6_final.def \
+	  IMAGE_FILE=$(FLOW_ROOT)/doc/img/ebro_gdm_route.png IMAGE_WIDTH=640 \
+	  QT_QPA_PLATFORM=offscreen $(FLOW_VIEWER) -no_init -exit $(FLOW_DIR)/ebro_gdm/picture_route.tcl
