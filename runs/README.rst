@@ -45,6 +45,9 @@ grt-gdm_core-7        gdm_core    global route    +1.509    0         --      3 
 grt-gdm_core-8        gdm_core    global route    +1.553    0         --      4         --    --                     route-gdm_core.rst
 route-gdm_core-1      gdm_core    detailed route  --        --        --      3         0     --                     route-gdm_core.rst
 final-gdm_core-1      gdm_core    GDS             +1.556    0         +0.084  3         0     296,374 + 393,385      route-gdm_core.rst
+signoff-gdm_core-1    gdm_core    sign-off        +1.556    0         +0.084  --        0     296,373 + 393,385      signoff-gdm_core.rst
+signoff-gdm_core-2    gdm_core    sign-off        +1.556    0         +0.084  --        0     296,373 + 393,385      signoff-gdm_core.rst
+signoff-gdm_core-3    gdm_core    sign-off        +1.556    0         +0.084  --        0     296,373 + 393,385      signoff-gdm_core.rst
 place-ebro_gdm-1      ebro_gdm    placement       +0.688    0         -0.153  5,690     --    --                     place-ebro_gdm.rst
 place-ebro_gdm-2      ebro_gdm    placement       +1.055    0         -0.176  430       --    --                     place-ebro_gdm.rst
 place-ebro_gdm-3      ebro_gdm    placement       +0.610    0         +0.048  185       --    280,143 + 186,361      place-ebro_gdm.rst
