@@ -51,6 +51,7 @@ FORCE:
 -include flow/flow.mk
 include tools/tools.mk
 include tools/checks.mk
+include tools/sim.mk
 
 .PHONY: synth synth-gdm_core synth-ebro_gdm
 synth: synth-gdm_core synth-ebro_gdm
