@@ -8,7 +8,8 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 THREADS="${THREADS:-8}"
-BENCH_CHECKS="${BENCH_CHECKS:-lock,design,bench}"
+BENCH_THREADS="${BENCH_THREADS:-12}"
+BENCH_CHECKS="${BENCH_CHECKS:-lock,design,bench,coverage,mutants}"
 LOG_DIR=build/ci
 mkdir -p "$LOG_DIR"
 
@@ -40,11 +41,11 @@ placed=build/gdm_core/flow/results/ihp-sg13g2/gdm_core/base
 # reference model
 step model python3 -m pytest -q tests/model
 
-# sources and testbench of both levels
+# sources, testbench, coverage and mutants of both levels
 step bench-gdm_core signoff run signoff/gdm_core.toml --only "$BENCH_CHECKS" \
-  --out build/signoff-ci-gdm_core -j "$THREADS"
+  --out build/signoff-ci-gdm_core -j "$BENCH_THREADS"
 step bench-ebro_gdm signoff run signoff/ebro_gdm.toml --only "$BENCH_CHECKS" \
-  --out build/signoff-ci-ebro_gdm -j "$THREADS"
+  --out build/signoff-ci-ebro_gdm -j "$BENCH_THREADS"
 
 # four-state reset simulation
 step xcheck make xcheck

@@ -121,3 +121,13 @@ reason = "the chains are stitched by location after global placement, and the RT
 # ============================================================================
 [power]
 workload = "test=workload"
+# the sustained part of the run, all four cores at full bin rate
+from_ns  = "sustained_from_ns"
+to_ns    = "sustained_to_ns"
+
+# The ten supply taps on TopMetal2: VDD three on the north edge and two on
+# the south edge, VSS the other way round, at the centers of their straps
+sources.VDD = [["TopMetal2",  484.7, 1780.0], ["TopMetal2", 1453.7, 1780.0], ["TopMetal2", 2422.7, 1780.0],
+               ["TopMetal2",  969.0,   40.0], ["TopMetal2", 1938.3,   40.0]]
+sources.VSS = [["TopMetal2",  969.0, 1810.0], ["TopMetal2", 1938.3, 1810.0],
+               ["TopMetal2",  484.7,   10.0], ["TopMetal2", 1453.7,   10.0], ["TopMetal2", 2422.7,   10.0]]

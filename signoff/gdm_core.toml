@@ -91,3 +91,6 @@ reason = "kept for the partition's port list and pin plan; no logic of the parti
 # ============================================================================
 [power]
 workload = "test=workload"
+# the sustained part of the run, all four cores at full bin rate
+from_ns  = "sustained_from_ns"
+to_ns    = "sustained_to_ns"
