@@ -52,4 +52,19 @@ place-ebro_gdm-1      ebro_gdm    placement       +0.688    0         -0.153  5,
 place-ebro_gdm-2      ebro_gdm    placement       +1.055    0         -0.176  430       --    --                     place-ebro_gdm.rst
 place-ebro_gdm-3      ebro_gdm    placement       +0.610    0         +0.048  185       --    280,143 + 186,361      place-ebro_gdm.rst
 place-ebro_gdm-4      ebro_gdm    placement       +0.921    0         +0.008  262       --    279,833 + 186,361      place-ebro_gdm.rst
+cts-ebro_gdm-1        ebro_gdm    clock tree      -0.771    --        +0.100  --        --    --                     route-ebro_gdm.rst
+cts-ebro_gdm-2        ebro_gdm    clock tree      +0.738    0         --      --        --    --                     route-ebro_gdm.rst
+grt-ebro_gdm-1        ebro_gdm    global route    --        --        --      --        --    --                     route-ebro_gdm.rst
+grt-ebro_gdm-2        ebro_gdm    global route    +0.51     0         --      120       --    --                     route-ebro_gdm.rst
+grt-ebro_gdm-3        ebro_gdm    global route    +1.20     0         --      9         --    --                     route-ebro_gdm.rst
+grt-ebro_gdm-4        ebro_gdm    global route    +1.05     0         --      12        --    --                     route-ebro_gdm.rst
+grt-ebro_gdm-5        ebro_gdm    global route    +0.78     0         --      20        --    --                     route-ebro_gdm.rst
+grt-ebro_gdm-6        ebro_gdm    global route    +1.05     0         --      11        --    --                     route-ebro_gdm.rst
+grt-ebro_gdm-7        ebro_gdm    global route    +1.08     0         --      0         --    --                     route-ebro_gdm.rst
+grt-ebro_gdm-8        ebro_gdm    global route    +1.09     0         --      1         --    --                     route-ebro_gdm.rst
+grt-ebro_gdm-9        ebro_gdm    global route    +0.97     0         --      0         --    --                     route-ebro_gdm.rst
+route-ebro_gdm-1      ebro_gdm    GDS             -2.065    -121.228  -0.087  0         1     --                     route-ebro_gdm.rst
+route-ebro_gdm-2      ebro_gdm    GDS             +0.633    0         -0.089  0         0     --                     route-ebro_gdm.rst
+route-ebro_gdm-3      ebro_gdm    GDS             +0.882    0         +0.304  0         1     --                     route-ebro_gdm.rst
+route-ebro_gdm-4      ebro_gdm    GDS             +0.670    0         +0.134  0         0     319,717 + 186,361      route-ebro_gdm.rst
 ====================  ==========  ==============  ========  ========  ======  ========  ====  =====================  ====================
