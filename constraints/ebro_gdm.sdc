@@ -144,9 +144,12 @@ if {!$test_value} {
 # recovery, hold and removal like any other port. The partitions' models
 # time rst_n by setup and hold, and without a clocked arrival the timer
 # counts their rst_n pins as unconstrained.
+# They take the scan ports' share of the period.
 if {$test_value} {
-  set_input_delay {*}$core_clock     0.000 [get_ports rst_n]
-  set_input_delay {*}$register_clock 0.000 [get_ports reg_rst_n]
+  set_input_delay {*}$core_clock     -max [expr {$scan_share * $clk_period}] [get_ports rst_n]
+  set_input_delay {*}$core_clock     -min 0.000                             [get_ports rst_n]
+  set_input_delay {*}$register_clock -max [expr {$scan_share * $reg_period}] [get_ports reg_rst_n]
+  set_input_delay {*}$register_clock -min 0.000                             [get_ports reg_rst_n]
 }
 
 # ============================================================================

@@ -36,7 +36,10 @@ step() {
   grep -h 'SIGNOFF \(PASS\|OPEN\|PARTIAL\|FAIL\|ERROR\)' "$log" | tail -n 1 || true
 }
 
-placed=build/gdm_core/flow/results/ihp-sg13g2/gdm_core/base
+# make names the flow's files by absolute path, and the equivalence check
+# wants the real one, without a symbolic link
+placed=$PWD/build/gdm_core/flow/results/ihp-sg13g2/gdm_core/base
+placed_real=$(realpath -m build)/gdm_core/flow/results/ihp-sg13g2/gdm_core/base
 
 # reference model
 step model python3 -m pytest -q tests/model
@@ -54,7 +57,7 @@ step xcheck make xcheck
 step flow-gdm_core make ci-gdm_core THREADS="$THREADS"
 
 # placed partition against its RTL
-step eqcheck-gdm_core make "$placed/3_place.v" eqcheck-netlist NETLIST="$placed/3_place.v" LEVEL=gdm_core
+step eqcheck-gdm_core make "$placed/3_place.v" eqcheck-netlist NETLIST="$placed_real/3_place.v" LEVEL=gdm_core
 
 # constraints of both levels, the top on its synthesized netlist
 step early-gdm_core make early-gdm_core THREADS="$THREADS"
