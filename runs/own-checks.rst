@@ -75,7 +75,7 @@ frame SRAMs           1.005-1.029   0.416-0.424
 4. Current density
 ==================
 
-The partition's supply analysis gave 191,194 wires and vias. The worst
+The partition's supply analysis gave 191,460 wires, vias and via arrays. The worst
 item is a Metal1 rail at 0.024 mA, and every via array lies below 1% of its
 limit with the cut limit read as mA a cut. The partition's TopMetal1 straps
 carry no current in this analysis, since it feeds them as its pins. The

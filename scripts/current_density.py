@@ -68,7 +68,13 @@ class Shapes:
                     elif words[0] == "via":
                         box = tuple(int(value) for value in words[5:9])
                         key = (words[1], frozenset(words[2:4]))
-                        self.add(self.vias[key], box, (box, int(words[4])))
+                        via = {"box": box, "cuts": int(words[4]), "centers": []}
+                        self.add(self.vias[key], box, via)
+                    elif words[0] == "cuts":
+                        values = [int(value) for value in words[1:]]
+                        via["centers"] = list(zip(values[0::2], values[1::2]))
+                        if len(via["centers"]) != via["cuts"]:
+                            raise ValueError("cut count")
                     else:
                         raise ValueError(words[0])
                 except (ValueError, IndexError):
@@ -189,34 +195,29 @@ def main():
     cell_worst = (0.0, "")
     over = 0
     unmatched = []
+    split = 0
+
+    def judge(layer, limit, milliamperes, item, where):
+        nonlocal over
+        if limit is None:
+            raise CannotRun(f"no DCCURRENTDENSITY for {layer}")
+        ratio = args.factor * milliamperes / limit
+        counts[layer] += 1
+        worst[layer].append((ratio, milliamperes, item, where))
+        if len(worst[layer]) > 4 * args.worst:
+            worst[layer] = sorted(worst[layer], reverse=True)[:args.worst]
+        if ratio > args.share:
+            over += 1
+
     for net, path in sorted(by_net.items()):
         net_name = next((name for name in shapes.nets if name == net or re.sub(r"\W", "_", name) == net), net)
+        links = defaultdict(list)
         try:
             for number, layer0, x0, y0, layer1, x1, y1, amperes in read_currents(path):
                 p0 = (round(x0 * shapes.dbu), round(y0 * shapes.dbu))
                 p1 = (round(x1 * shapes.dbu), round(y1 * shapes.dbu))
                 where = f"{net_name} ({x0:.2f}, {y0:.2f})"
-                if layer0 == layer1:
-                    layer = layer0
-                    width = None
-                    if p0[0] == p1[0] or p0[1] == p1[1]:
-                        boxes = shapes.near(shapes.wires[(net_name, layer)], *p0, *p1)
-                        width = wire_width(boxes, *p0, *p1)
-                    if not width:
-                        # A link into a standard cell's own supply pin
-                        pins = shapes.near(shapes.cells[(net_name, layer)], *p0, *p1)
-                        wires = shapes.near(shapes.wires[(net_name, layer)], *p0, *p1)
-                        if any(inside(point, pins) for point in (p0, p1)) and \
-                           all(inside(point, pins + wires) for point in (p0, p1)):
-                            cell_links += 1
-                            cell_worst = max(cell_worst, (amperes * 1e3, where))
-                            continue
-                        unmatched.append(f"{path.name}:{number} {layer} {where} to ({x1:.2f}, {y1:.2f})")
-                        continue
-                    size = width / shapes.dbu
-                    limit = limits[layer]["density"] * size if layer in limits else None
-                    item = f"{size:.2f} um wide"
-                else:
+                if layer0 != layer1:
                     # The solver joins the nearest nodes of the two layers,
                     # which may lie beside the via, so the via is found
                     # between them.
@@ -225,26 +226,60 @@ def main():
                     span = (min(p0[0], p1[0]) - slack, min(p0[1], p1[1]) - slack,
                             max(p0[0], p1[0]) + slack, max(p0[1], p1[1]) + slack)
                     found = [via for via in shapes.near(shapes.vias[via_key], *span)
-                             if via[0][0] <= span[2] and via[0][2] >= span[0]
-                             and via[0][1] <= span[3] and via[0][3] >= span[1]]
+                             if via["box"][0] <= span[2] and via["box"][2] >= span[0]
+                             and via["box"][1] <= span[3] and via["box"][3] >= span[1]]
                     if not found:
                         unmatched.append(f"{path.name}:{number} {layer0}-{layer1} {where}")
                         continue
-                    cuts = sum(via[1] for via in found)
-                    layer = cut_between(limits, order, layer0, layer1)
-                    size = cuts
-                    limit = limits[layer]["density"] * cuts if layer in limits else None
-                    item = f"{cuts} cuts"
-                if limit is None:
-                    raise CannotRun(f"no DCCURRENTDENSITY for {layer}")
-                milliamperes = amperes * 1e3
-                ratio = args.factor * milliamperes / limit
-                counts[layer] += 1
-                worst[layer].append((ratio, milliamperes, item, where))
-                if len(worst[layer]) > 4 * args.worst:
-                    worst[layer] = sorted(worst[layer], reverse=True)[:args.worst]
-                if ratio > args.share:
-                    over += 1
+                    middle = ((p0[0] + p1[0]) / 2, (p0[1] + p1[1]) / 2)
+                    via = min(found, key=lambda item: math.dist(middle, (
+                        (item["box"][0] + item["box"][2]) / 2, (item["box"][1] + item["box"][3]) / 2)))
+                    links[id(via)].append((via, {layer0: p0, layer1: p1}, amperes, where, layer0, layer1))
+                    continue
+
+                layer = layer0
+                boxes = shapes.near(shapes.wires[(net_name, layer)], *p0, *p1)
+                if p0[0] == p1[0] or p0[1] == p1[1]:
+                    width = wire_width(boxes, *p0, *p1)
+                else:
+                    # Nodes a little off one line, inside a via's
+                    # enclosure: the narrower of the two straight runs
+                    if abs(p1[0] - p0[0]) >= abs(p1[1] - p0[1]):
+                        runs = [(p0[0], y, p1[0], y) for y in (p0[1], p1[1])]
+                    else:
+                        runs = [(x, p0[1], x, p1[1]) for x in (p0[0], p1[0])]
+                    widths = [wire_width(boxes, *run) for run in runs]
+                    width = min(widths) if all(widths) else None
+                if not width:
+                    # A link into a standard cell's own supply pin
+                    pins = shapes.near(shapes.cells[(net_name, layer)], *p0, *p1)
+                    wires = shapes.near(shapes.wires[(net_name, layer)], *p0, *p1)
+                    if any(inside(point, pins) for point in (p0, p1)) and \
+                       all(inside(point, pins + wires) for point in (p0, p1)):
+                        cell_links += 1
+                        cell_worst = max(cell_worst, (amperes * 1e3, where))
+                        continue
+                    unmatched.append(f"{path.name}:{number} {layer} {where} to ({x1:.2f}, {y1:.2f})")
+                    continue
+                size = width / shapes.dbu
+                limit = limits[layer]["density"] * size if layer in limits else None
+                judge(layer, limit, amperes * 1e3, f"{size:.2f} um wide", where)
+
+            # A large via array is solved as several links, between nodes
+            # that the solver merges along its shapes, so no link's share of
+            # the cuts is known. Such an array is judged whole: the sum of
+            # its links' currents, which counts any current that circulates
+            # inside it twice, over all of its cuts.
+            for group in links.values():
+                via = group[0][0]
+                _, _, amperes, where, layer0, layer1 = group[0]
+                if len(group) > 1:
+                    amperes = sum(link[2] for link in group)
+                    where = f"{where.split(' ')[0]} ({via['box'][0] / shapes.dbu:.2f}, {via['box'][1] / shapes.dbu:.2f})"
+                    split += 1
+                layer = cut_between(limits, order, layer0, layer1)
+                limit = limits[layer]["density"] * via["cuts"] if layer in limits else None
+                judge(layer, limit, amperes * 1e3, f"{via['cuts']} cuts, {len(group)} link{'s' if len(group) > 1 else ''}", where)
         except CannotRun as error:
             print(f"FAIL {error}")
             return 1
@@ -256,6 +291,8 @@ def main():
         for rank, (ratio, milliamperes, item, where) in enumerate(sorted(worst[layer], reverse=True)[:args.worst]):
             label = f"{layer:10} {counts[layer]:>7}" if rank == 0 else f"{'':10} {'':>7}"
             print(f"  {label} {ratio:9.1%} {milliamperes:8.4f} mA  {item} at {where}")
+    if split:
+        print(f"  {split} via arrays solved as several links were judged whole")
     if cell_links:
         print(f"  {cell_links} links into standard-cell supply pins are left to the cells' own rules; "
               f"the largest carries {cell_worst[0]:.4f} mA at {cell_worst[1]}")

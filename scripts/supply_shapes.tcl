@@ -25,19 +25,25 @@ proc line { args } {
   puts $::out [join $args \t]
 }
 
-# Cut count and the two metal layers of a via's boxes
-proc via_cuts { boxes } {
-  set cuts 0
+# Cut centers, metal layers and enclosures of a via placed at x, y
+proc via_parts { boxes x y } {
+  set centers {}
   set metals {}
+  set enclosures {}
   foreach box $boxes {
     set layer [$box getTechLayer]
     if { [$layer getType] == "CUT" } {
-      incr cuts
-    } elseif { [$layer getType] == "ROUTING" && [$layer getName] ni $metals } {
-      lappend metals [$layer getName]
+      lappend centers [expr {$x + ([$box xMin] + [$box xMax]) / 2}] \
+                      [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+    } elseif { [$layer getType] == "ROUTING" } {
+      if { [$layer getName] ni $metals } {
+        lappend metals [$layer getName]
+      }
+      lappend enclosures [list [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
     }
   }
-  return [list $cuts $metals]
+  return [list $centers $metals $enclosures]
 }
 
 set counts [dict create]
@@ -60,12 +66,18 @@ foreach net [$block getNets] {
       if { $via == "NULL" } {
         set via [$box getTechVia]
       }
-      lassign [via_cuts [$via getBoxes]] cuts metals
+      lassign [$box getViaXY] x y
+      lassign [via_parts [$via getBoxes] $x $y] centers metals enclosures
+      set cuts [expr {[llength $centers] / 2}]
       if { $cuts == 0 || [llength $metals] != 2 } {
         puts "FAIL via [$via getName] of $name: $cuts cuts between $metals"
         exit 1
       }
       line via $name {*}$metals $cuts [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      line cuts {*}$centers
+      foreach enclosure $enclosures {
+        line wire $name {*}$enclosure
+      }
       dict incr counts via
     }
   }
