@@ -79,8 +79,11 @@ The partition's supply analysis gave 191,460 wires, vias and via arrays. The wor
 item is a Metal1 rail at 0.024 mA, and every via array lies below 1% of its
 limit with the cut limit read as mA a cut. The partition's TopMetal1 straps
 carry no current in this analysis, since it feeds them as its pins. The
-22,229 links into standard-cell supply pins are left to the cells' own
-rules, the largest at 0.019 mA.
+links into standard-cell supply pins are left to the cells' own rules, the
+largest at 0.019 mA. The top level's routed layout was matched in a
+scratch supply analysis with an arbitrary power on every cell: each of its
+258,070 wires and via arrays found its shape, and 15,515 via arrays that
+the analysis splits into several links were judged whole.
 
 5. Failing inputs
 =================
