@@ -1,7 +1,7 @@
 name,figure,value
 gdm_core,bench_cycles,14628
-gdm_core,bench_sustained_from_ns,1.38923e+06
-gdm_core,bench_sustained_to_ns,1.51967e+06
+gdm_core,bench_sustained_from_ns,1.38957e+06
+gdm_core,bench_sustained_to_ns,1.52002e+06
 gdm_core,bench_sweep_cycles,2048
 gdm_core,cell_area_um2,296373
 gdm_core,core_area_um2,1.02008e+06
@@ -10,7 +10,7 @@ gdm_core,excepted_endpoints,0
 gdm_core,exceptions,2
 gdm_core,hold_slack_ns,0.084272
 gdm_core,period_ns,8.68
-gdm_core,power_mw,3.47423
+gdm_core,power_mw,16.1479
 gdm_core,setup_slack_ns,1.55569
 gdm_core,synth_cells,14343
 gdm_core,timed_endpoints,23152

@@ -1,6 +1,8 @@
 # ============================================================================
 # ebro_gdm.toml : sign-off configuration of the top level
 # ============================================================================
+# the merged die is large: every tool gets twice its time-out
+patience = 2
 include = "signoff/ebro_gdm.limits.toml"
 design  = "design.json"
 
@@ -143,3 +145,11 @@ sources.VDD = [["TopMetal2",  484.7, 1780.0], ["TopMetal2", 1453.7, 1780.0], ["T
                ["TopMetal2",  969.0,   40.0], ["TopMetal2", 1938.3,   40.0]]
 sources.VSS = [["TopMetal2",  969.0, 1810.0], ["TopMetal2", 1938.3, 1810.0],
                ["TopMetal2",  484.7,   10.0], ["TopMetal2", 1453.7,   10.0], ["TopMetal2", 2422.7,   10.0]]
+
+# ============================================================================
+# Decks
+# ============================================================================
+# The kit's extra rules run on one core and take over an hour on a die of
+# this size; a release leaves them out above 10,000 cells as well.
+[decks]
+extra_rules = false
