@@ -48,6 +48,7 @@ final-gdm_core-1      gdm_core    GDS             +1.556    0         +0.084  3 
 signoff-gdm_core-1    gdm_core    sign-off        +1.556    0         +0.084  --        0     296,373 + 393,385      signoff-gdm_core.rst
 signoff-gdm_core-2    gdm_core    sign-off        +1.556    0         +0.084  --        0     296,373 + 393,385      signoff-gdm_core.rst
 signoff-gdm_core-3    gdm_core    sign-off        +1.556    0         +0.084  --        0     296,373 + 393,385      signoff-gdm_core.rst
+signoff-gdm_core-4    gdm_core    sign-off        +1.556    0         +0.084  --        0     296,373 + 393,385      signoff-gdm_core.rst
 place-ebro_gdm-1      ebro_gdm    placement       +0.688    0         -0.153  5,690     --    --                     place-ebro_gdm.rst
 place-ebro_gdm-2      ebro_gdm    placement       +1.055    0         -0.176  430       --    --                     place-ebro_gdm.rst
 place-ebro_gdm-3      ebro_gdm    placement       +0.610    0         +0.048  185       --    280,143 + 186,361      place-ebro_gdm.rst
@@ -67,4 +68,5 @@ route-ebro_gdm-1      ebro_gdm    GDS             -2.065    -121.228  -0.087  0 
 route-ebro_gdm-2      ebro_gdm    GDS             +0.633    0         -0.089  0         0     --                     route-ebro_gdm.rst
 route-ebro_gdm-3      ebro_gdm    GDS             +0.882    0         +0.304  0         1     --                     route-ebro_gdm.rst
 route-ebro_gdm-4      ebro_gdm    GDS             +0.670    0         +0.134  0         0     319,717 + 186,361      route-ebro_gdm.rst
+route-ebro_gdm-5      ebro_gdm    GDS             --        --        --      0         0     --                     route-ebro_gdm.rst
 ====================  ==========  ==============  ========  ========  ======  ========  ====  =====================  ====================

@@ -217,7 +217,25 @@ spacing (0 violations of the 5 um rule over 61 shapes). ``scan_en`` drives
 
    Routed top level, Metal1 and TopMetal2 hidden (run route-ebro_gdm-4)
 
-6. Open and not checked
+6. Rebuild on the rewritten views
+=================================
+
+Run route-ebro_gdm-5 rebuilt the top level from a new synthesis of its RTL
+(12,118 logic cells) on the partition's views written again with the
+corrected abstract of section 4 (``make views-gdm_core final-ebro_gdm``,
+four minutes in all). The global route had no overflow and the detailed
+route no marker. The clock report of the final database reads::
+
+    CLOCK slow  all levels  insertion  4.496  skew  0.442 ns (partitions at their mean)
+    CLOCK slow  port registers  227  farthest from mean +0.277 ns
+    LEAD  slow  u_frame0.u_macro/A_CLK   lead to 155 facing  0.955  to top mean  1.030 ns
+    CLOCK fast  all levels  insertion  1.885  skew  0.156 ns (partitions at their mean)
+
+The port registers now lie within 300 ps of the mean, where run 4 had
+them 4 ps beyond it. The layout of this run is the one given to the whole
+sign-off of the top level (record *Sign-off of the top level*).
+
+7. Open and not checked
 =======================
 
 The farthest port register lies 4 ps beyond 300 ps from the mean at the

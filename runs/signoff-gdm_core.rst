@@ -88,7 +88,35 @@ proved equal to its RTL (checks rtl and equiv), so the cause does not lie
 in the layout. Both items stood in ``signoff/pending`` with these figures
 until the third run passed them.
 
-4. Before and after
+4. Sustained power window
+=========================
+
+Run signoff-gdm_core-4 (``signoff run signoff/gdm_core.toml -j 8
+--record``, 20 minutes) took power from the window in which all four cores
+stream at full bin rate, which the workload run marks with the figures
+``sustained_from_ns`` and ``sustained_to_ns`` (1,389,570 to 1,520,020 ns).
+The earlier runs took the whole run, most of which loads the references
+through the register port, and gave 3.47 mW. The partition's own sign-off
+then passed every check::
+
+    SIGNOFF PASS gdm_core: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+The figures that moved are given in the following table.
+
+==================================  ==================  ==================
+Figure                              signoff-gdm_core-3  signoff-gdm_core-4
+==================================  ==================  ==================
+power on the workload (mW)          3.47                16.15
+setup slack, slow corner (ns)       +1.556              +1.556
+hold slack (ns)                     +0.084              +0.084
+verdict                             FAIL (stale rows)   PASS
+==================================  ==================  ==================
+
+The partition's layout was written again by the flow's last stage before
+run 4, from the same routed database, when its views were rewritten with
+the corrected abstract.
+
+5. Before and after
 ===================
 
 The partition's sign-off before and after routing is compared in the
@@ -113,7 +141,7 @@ gatesim                      not run                   passed, with stale
 verdict                      PARTIAL, 4 passed         FAIL, 28 passed
 ===========================  ========================  ========================
 
-5. Not checked
+6. Not checked
 ==============
 
 ``levels`` does not apply at the partition. The partition's timing views
