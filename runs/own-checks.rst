@@ -10,8 +10,8 @@ First runs of the own checks
 =======
 
 The own checks of ``tools/checks.mk`` ran on the partition's whole sign-off
-(``build/signoff/gdm_core``, run signoff-gdm_core-3 of *Sign-off of the
-routed partition*) and on the top level's final files of route-ebro_gdm-4
+that gave SIGNOFF PASS (``build/signoff/gdm_core``, *Sign-off of the routed
+partition*) and on the top level's final files of route-ebro_gdm-4
 (*Clock tree and routing of the top level*). The top level had no
 sign-off run yet, so its netlist, DEF and GDS were taken from the flow, and
 the flow's own extraction stood in for the sign-off's parasitics, one file
@@ -30,7 +30,7 @@ skew                both      0.473 ns (slow), 0.165 ns (fast),     0.7 ns      
 port registers      top       +0.338 ns from the mean (slow)        0.3 ns              FAIL
 clock rule          top       18 trunk and branch nets routed with  double width and    pass
                               ``clock_double``                      spacing
-current density     gdm_core  6.9% of the DC limit at 1.25 times    60%                 pass
+current density     gdm_core  9.6% of the DC limit at 1.25 times    60%                 pass
                               the peak (Metal1 rail)
 current density     ebro_gdm  not run, no supply analysis           60%                 open
 TopMetal2 spacing   top       0 violations over 61 lines            5 um beyond 50 um   pass
@@ -75,12 +75,13 @@ frame SRAMs           1.005-1.029   0.416-0.424
 4. Current density
 ==================
 
-The partition's supply analysis gave 191,460 wires, vias and via arrays. The worst
-item is a Metal1 rail at 0.024 mA, and every via array lies below 1% of its
+The partition's supply analysis, at the 16.1 mW of the sign-off's
+sustained window, gave 191,460 wires, vias and via arrays. The worst item
+is a Metal1 rail at 0.034 mA, and every via array lies below 2% of its
 limit with the cut limit read as mA a cut. The partition's TopMetal1 straps
 carry no current in this analysis, since it feeds them as its pins. The
 links into standard-cell supply pins are left to the cells' own rules, the
-largest at 0.019 mA. The top level's routed layout was matched in a
+largest at 0.024 mA. The top level's routed layout was matched in a
 scratch supply analysis with an arbitrary power on every cell: each of its
 258,070 wires and via arrays found its shape, and 15,515 via arrays that
 the analysis splits into several links were judged whole.
