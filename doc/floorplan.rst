@@ -202,17 +202,17 @@ regions are given in the following table.
 Region                Size (um)   Contents
 ====================  ==========  ===================================================
 west margin           60          clock trunk, test wiring, TopMetal1 supply pair
-partition             1,379.04    ``u_core0`` and ``u_core1``, then ``u_core3`` and
+partition             1,391.04    ``u_core0`` and ``u_core1``, then ``u_core3`` and
                                   ``u_core2``
 central channel       24.96       wiring and a TopMetal1 supply pair, no rows
 east margin           40.32       TopMetal1 supply pair, rows only beside the spine
 south margin          15.12       keeps the partitions off the die edge
-partition             725.76      ``u_core0`` and ``u_core3``, then ``u_core1`` and
+partition             733.32      ``u_core0`` and ``u_core3``, then ``u_core1`` and
                                   ``u_core2``
 spine                 321.30      top-level logic, frame SRAMs at its east end
 north margin          15.12       keeps the partitions off the die edge
-die                   2,883.36 x  1.5991:1
-                      1,803.06
+die                   2,907.36 x  1.5990:1
+                      1,818.18
 ====================  ==========  ===================================================
 
 The central channel is one site short of 25 um, the requirement's limit,
@@ -231,12 +231,12 @@ the following table.
 ======================  ===========  ========================  ======
 Instance                Orientation  Lower left (um)           Halo
 ======================  ===========  ========================  ======
-``u_core1`` (NW)        R0           (60.00, 1,062.18)         2 um
-``u_core2`` (NE)        MY           (1,464.00, 1,062.18)      2 um
+``u_core1`` (NW)        R0           (60.00, 1,069.74)         2 um
+``u_core2`` (NE)        MY           (1,476.00, 1,069.74)      2 um
 ``u_core0`` (SW)        MX           (60.00, 15.12)            2 um
-``u_core3`` (SE)        R180         (1,464.00, 15.12)         2 um
-``u_frame1``            R0           (2,058.66, 933.40)        10 um
-``u_frame0``            MX           (2,058.66, 750.88)        10 um
+``u_core3`` (SE)        R180         (1,476.00, 15.12)         2 um
+``u_frame1``            R0           (2,082.66, 940.96)        10 um
+``u_frame0``            MX           (2,082.66, 758.44)        10 um
 ======================  ===========  ========================  ======
 
 The rows of the central channels and of the east margin beside the
@@ -297,10 +297,10 @@ edge, 30 um long, as given in the following table.
 ======  ======  ==========================  ====================
 Rail    Edge    x (um)                      Strap center y (um)
 ======  ======  ==========================  ====================
-VDD     north   480.7, 1,441.7, 2,402.7     1,780.0
-VDD     south   961.0, 1,922.3              40.0
-VSS     north   961.0, 1,922.3              1,750.0
-VSS     south   480.7, 1,441.7, 2,402.7     10.0
+VDD     north   484.7, 1,453.7, 2,422.7     1,780.0
+VDD     south   969.0, 1,938.3              40.0
+VSS     north   969.0, 1,938.3              1,810.0
+VSS     south   484.7, 1,453.7, 2,422.7     10.0
 ======  ======  ==========================  ====================
 
 2.5 Clock routes
