@@ -138,14 +138,20 @@ if {!$test_value} {
   set_false_path -hold -from $reset_inputs
 }
 
-# In test mode the synchronizers are bypassed and the tester drives each
+if {$sdc_mode eq "scan_capture"} {
+  # at-speed capture runs with the resets held inactive; reset paths are
+  # shifted and captured in scan_shift
+  set_case_analysis 1 $reset_inputs
+}
+
+# In scan_shift the synchronizers are bypassed and the tester drives each
 # reset straight to the registers, in step with the clock of its domain.
 # The resets are then clocked inputs at the mean arrival, timed for setup,
 # recovery, hold and removal like any other port. The partitions' models
 # time rst_n by setup and hold, and without a clocked arrival the timer
 # counts their rst_n pins as unconstrained.
 # They take the scan ports' share of the period.
-if {$test_value} {
+if {$sdc_mode eq "scan_shift"} {
   set_input_delay {*}$core_clock     -max [expr {$scan_share * $clk_period}] [get_ports rst_n]
   set_input_delay {*}$core_clock     -min 0.000                             [get_ports rst_n]
   set_input_delay {*}$register_clock -max [expr {$scan_share * $reg_period}] [get_ports reg_rst_n]
