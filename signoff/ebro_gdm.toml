@@ -52,17 +52,12 @@ modes      = ["func", "scan_capture", "mbist"]
 input_pct  = [0, 5]
 output_pct = [0, 5]
 
-# Resets in test mode: driven by the tester in step with their clocks, with
-# the scan ports' share of the period
+# Resets while the chains shift: driven by the tester in step with their
+# clocks, with the scan ports' share of the period. Capture holds them.
 [[timing.port]]
 name      = ["rst_n", "reg_rst_n"]
 modes     = ["scan_shift"]
 input_pct = [0, 40]
-
-[[timing.port]]
-name      = ["rst_n", "reg_rst_n"]
-modes     = ["scan_capture"]
-input_pct = [0, 5]
 
 # Test and BIST controls and BIST status: 50% outside
 [[timing.port]]
