@@ -120,10 +120,10 @@ reason = "held while the reply is high; taken on reg_clk only after the synchron
 # Scan
 # ============================================================================
 [[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
+hold   = { scan_en = 0, test_mode = 0, "u_core*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "the chains are stitched by location after global placement, and the RTL ties scan_out low"
+reason = "the chains are stitched by location after global placement, through the partitions, whose scan inputs are read only while scan_en is high; the RTL ties scan_out low"
 
 # ============================================================================
 # Power
