@@ -81,7 +81,8 @@ foreach {name edge fractions} $taps {
   }
   lappend cleared $name
   foreach fraction $fractions {
-    set x [expr {int($fraction * $width)}]
+    # on a 10 nm grid, since the kit draws on 5 nm
+    set x [expr {int(round($fraction * $width / 10.0)) * 10}]
     set pin [odb::dbBPin_create $bterm]
     odb::dbBox_create $pin $layer [expr {$x - $tap_length / 2}] [$strap yMin] \
       [expr {$x + $tap_length / 2}] [$strap yMax]
