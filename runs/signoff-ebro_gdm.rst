@@ -1,0 +1,100 @@
+.. ============================================================================
+.. signoff-ebro_gdm.rst : whole sign-off of the routed top level
+.. ============================================================================
+
+=================================
+Sign-off of the top level
+=================================
+
+1. Run
+======
+
+The routed top level of run route-ebro_gdm-5 (record *Clock tree and
+routing of the top level*), with the four partitions of run
+signoff-gdm_core-4, was signed off with ``signoff run signoff/ebro_gdm.toml
+-j 12 --record`` (run signoff-ebro_gdm-1, 18 minutes). The partition had
+passed its own whole sign-off on the same GDS and RTL, so the check
+``levels`` passed. The verdict was::
+
+    SIGNOFF FAIL ebro_gdm (not signed off): 21 passed; failed: equiv, rtl, power, ir, drc, slack, clocks, electrical; open: mutants; not applicable: frozen, rebuilt, faults, record
+
+Bench, gate-level simulation, coverage (98.6% of lines, 97.7% of
+branches), crossings, structure, placement, grid, routing, antenna, LVS,
+sdc, constrained, exceptions and goals (``bench_sweep_cycles`` 2,048)
+passed. Mutants are open under their pending row (24 of 30 in the general
+draw, 19 of 20 in control).
+
+2. Failing items
+================
+
+The failing items, their diagnosis and the fix that followed are given
+below.
+
+**Output hold of the register port.** Every mode and corner failed on 33
+of 112 output endpoints::
+
+    fail output_hold/func/slow_1p08V_125C: -0.77447 ns (at least 0), u_reg_port.reg_rdata[31]$_DFFE_PP0P_/Q to reg_rdata[31]
+
+The ``reg_clk`` tree is unbalanced. Its port registers arrive from 1.24 ns
+against a mean of 2.64 ns, so the read data registers launch about 1.4 ns
+before the mean arrival that the port budget counts from, and the output
+budget's hold side is 0%. Fix: the ``reg_clk`` tree balanced in the flow,
+and the flow's hold repair held to these outputs.
+
+**Reset setup in scan_capture.** ``rst_n`` reached the register port's
+read data registers through the bypassed reset synchronizer::
+
+    fail setup/scan_capture/slow_1p08V_125C: -1.0944 ns (at least 0), rst_n to u_reg_port.reg_rdata[8]$_DFFE_PP0P_/D
+
+The same mode failed the port skew of ``reg_clk`` (1.397 ns against 1.2)
+at ``u_reset_reg.stage2``, a port register only because ``reg_rst_n`` is a
+clocked input there. Fix: at-speed capture runs with both resets held
+inactive by case analysis, and the reset paths are shifted and captured in
+``scan_shift``.
+
+**Input buffer.** ``m_axis_tready`` met logic with no buffer between port
+and logic (``electrical``). Fix: an input buffer inserted in the flow.
+
+**Scan inputs of the partitions.** ``equiv`` and ``rtl`` found 8 of 1,000
+macro inputs different from the synthesized netlist and the RTL, the
+partitions' ``scan_in`` pins, which the chains rewire after synthesis. The
+rtl check also left 55 registers of ``u_bend`` undecided with those
+differences in place. Fix: the rewired partition scan inputs listed with
+the inserted scan ports.
+
+**Power and IR drop.** The workload loads the references with ``reg_clk``
+at 9.3 ns, faster than the 40 ns that ``func`` signs off, so the power
+check refused it and the IR drop had no power to work from. Fix: the power
+run is given ``+bulk_period_ns=40``.
+
+**DRC.** 32 TopMetal2 pin shapes of the supply taps lay off the kit's 5 nm
+drawing grid (``rule/topmetal2_pin_Offgrid``). The taps were placed at a
+fraction of the die width rounded to 1 nm. Fix: tap centers rounded to
+10 nm.
+
+3. Figures
+==========
+
+The main figures of the run are given in the following table.
+
+==================================  ========================================
+Figure                              signoff-ebro_gdm-1
+==================================  ========================================
+setup slack, func, slow corner      +1.179 ns
+worst setup slack                   -1.094 ns (scan_capture, reset)
+worst hold slack                    -0.774 ns (register port outputs)
+placed cells of the top level       19,261
+cells of all levels                 68,430
+standard-cell area                  323,234 um2
+die                                 2,907.36 x 1,818.18 um
+DRC markers                         32 (one rule)
+router markers                      0
+==================================  ========================================
+
+4. Not checked
+==============
+
+Power, IR drop and current density of the top level were not computed in
+this run. The kit's extra DRC rules and the density rules were not run.
+Flat timing through the partitions is not part of the command and is left
+to the project's own script.
