@@ -42,12 +42,12 @@ proc liberty_latency { file cell pin } {
 
 # Clock arrival at a pin at the slow corner, midway between its early and
 # late values as sign-off counts it
-proc pin_arrival { pin } {
+proc pin_arrival { pin {clock clk} } {
   with_output_to_variable text {report_arrival -scene slow -digits 6 [get_pins $pin]}
-  if { [regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late] } {
+  if { [regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late] } {
     return [expr {($early + $late) / 2}]
   }
-  utl::error FLW 972 "clock_balance: no clk arrival at [get_full_name $pin]"
+  utl::error FLW 972 "clock_balance: no $clock arrival at [get_full_name $pin]"
 }
 
 # Database pin of a timing pin
@@ -107,11 +107,11 @@ proc delay_cell { gap } {
 
 # Delay cells in front of a group of clock pins, one a round, until the
 # group is within half a buffer of its aim
-proc delay_pins { groups aims } {
+proc delay_pins { groups aims {clock clk} } {
   for { set round 0 } { $round < 8 } { incr round } {
     set added 0
     foreach {name pins} $groups {
-      set cell [delay_cell [expr {[dict get $aims $name] - [pin_arrival [lindex $pins 0]]}]]
+      set cell [delay_cell [expr {[dict get $aims $name] - [pin_arrival [lindex $pins 0] $clock]}]]
       if { $cell == "" } {
         continue
       }
@@ -239,6 +239,36 @@ foreach inst [$block getInsts] {
 delay_pins $groups $aims
 
 # ----------------------------------------------------------------------------
+# Register clock leaves
+# ----------------------------------------------------------------------------
+
+# The reg_clk tree clocks the registers behind the host gate and those on
+# the tree directly about 1.5 ns before those behind the capture gate.
+# The port budgets count from the mean arrival, so the early read data
+# registers missed output hold at sign-off. Their leaves get delay cells
+# as those of clk do.
+set groups {}
+foreach pin [all_registers -clock reg_clk -clock_pins -edge_triggered] {
+  set db_pin [db_iterm $pin]
+  if { [[$db_pin getInst] isBlock] } {
+    continue
+  }
+  dict lappend groups [[$db_pin getNet] getName] $pin
+}
+set latest 0.0
+foreach {net pins} $groups {
+  set latest [expr {max($latest, [pin_arrival [lindex $pins 0] reg_clk])}]
+}
+set register_aim [expr {max([mean_clock_arrival reg_clk slow] - 0.1, $latest - 0.2)}]
+set aims {}
+foreach net [dict keys $groups] {
+  dict set aims $net $register_aim
+}
+utl::report [format "Clock balance: latest reg_clk leaf %.3f ns, leaves aim at %.3f ns" \
+               $latest $register_aim]
+delay_pins $groups $aims reg_clk
+
+# ----------------------------------------------------------------------------
 # Timing repair on the tree
 # ----------------------------------------------------------------------------
 
@@ -247,5 +277,36 @@ source $::env(FLOW_SDC)
 estimate_parasitics -placement
 report_balance
 repair_timing_helper
+
+# ----------------------------------------------------------------------------
+# Input buffers
+# ----------------------------------------------------------------------------
+
+# After the repair m_axis_tready reached logic without a buffer, and the
+# port buffering of placement skips the inputs under case analysis. Each
+# input that reaches more than buffers gets one next to its pin, kept from
+# later repair.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { [$bterm getIoType] != "INPUT" || $net == "NULL" } {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if { ![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master] } {
+      set bare 1
+    }
+  }
+  if { !$bare } {
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] found x y
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name input_port -net_name input_port]
+  set_dont_touch $buffer
+  utl::report "Input buffer: [$bterm getName]"
+}
 detailed_placement
 check_placement -verbose
