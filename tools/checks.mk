@@ -6,6 +6,12 @@ POPPY      ?= poppy
 YOSYS      ?= yosys
 PYTHON_EXE ?= python3
 LAYPNR     ?= $(or $(OPENROAD_EXE),laypnr)
+
+# laypnr derates the clock path to a port delay's -reference_pin, which the
+# sign-off's timer does not, so its port paths read up to 0.23 ns worse
+# (reg_rdata[31] at the top level: -1.002 ns against -0.774 ns). The flat
+# timing therefore runs in OpenROAD, as the sign-off does.
+FLAT_TIMER ?= openroad
 OWN_WALL_S ?= 1800
 
 OWN_DIR      ?= build/own-checks
@@ -68,7 +74,7 @@ own-flat-timing: $(CORE_VIEWS)
 	    TOP_SIGNOFF=$(TOP_SIGNOFF) CORE_SIGNOFF=$(CORE_SIGNOFF) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
 	    LEF_FILES="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" LIB_FILES="$${!libs}" SDC_FILE=$(FLAT_SDC) \
 	    REPORT_FILE=$(OWN_DIR)/flat/$$mode.$$corner.rpt \
-	      timeout $(OWN_WALL_S) $(LAYPNR) -no_init -threads $(THREADS) -exit scripts/flat_timing.tcl \
+	      timeout $(OWN_WALL_S) $(FLAT_TIMER) -no_init -threads $(THREADS) -exit scripts/flat_timing.tcl \
 	      > $$log 2>&1 || status=1; \
 	    grep -h '^FLAT\|^FAIL' $$log || { echo "flat timing $$mode $$corner: no result, see $$log"; status=1; }; \
 	  done; \
