@@ -178,7 +178,7 @@ foreach pin $macro_pins {
           $clock_arrival [dict size $facing] $facing_mean [expr {$facing_mean - $clock_arrival}]]
 }
 
-puts $report [captured report_clock_properties]
 close $report
+report_clock_properties >> $::env(REPORT_FILE)
 
 finish "$check $mode $corner"

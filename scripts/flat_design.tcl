@@ -9,11 +9,6 @@ proc fail { text } {
   puts "FAIL $text"
 }
 
-proc captured { args } {
-  with_output_to_variable text { {*}$args }
-  return $text
-}
-
 proc finish { check } {
   if { [llength $::failures] > 0 } {
     puts "$check: FAIL ([llength $::failures])"
@@ -109,7 +104,14 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 
 # Tie cells drive constants, whose nets may be left without wires
-set annotation [captured report_parasitic_annotation -report_unannotated]
+set annotation_file $::env(REPORT_FILE).annotation
+report_parasitic_annotation -report_unannotated > $annotation_file
+set handle [open $annotation_file]
+set annotation [read $handle]
+close $handle
+if { ![regexp {Found \d+ unannotated} $annotation] } {
+  fail "no count of unannotated drivers in $annotation_file"
+}
 set kind ""
 set counts [dict create unannotated 0 partially 0 ties 0]
 foreach line [split $annotation "\n"] {
@@ -117,9 +119,9 @@ foreach line [split $annotation "\n"] {
     set kind unannotated
   } elseif { [regexp {Found \d+ partially} $line] } {
     set kind partially
-  } elseif { $kind != "" && [string trim $line] != "" } {
+  } elseif { $kind != "" && [regexp {^ \S} $line] } {
     set pin [get_pins -quiet [string trim $line]]
-    if { $pin != "" && [string match -nocase *tie* [get_property [get_property $pin instance] ref_name]] } {
+    if { $pin != "" && [string match -nocase *tie* [get_property [get_cells -of_objects $pin] ref_name]] } {
       dict incr counts ties
     } else {
       dict incr counts $kind

@@ -20,10 +20,10 @@ foreach {side slack} [list setup $setup hold $hold] {
   }
 }
 
-puts $report [captured report_checks -path_delay max -group_path_count 10 -format end]
-puts $report [captured report_checks -path_delay min -group_path_count 10 -format end]
-puts $report [captured report_checks -path_delay max -format full_clock -digits 3]
-puts $report [captured report_checks -path_delay min -format full_clock -digits 3]
 close $report
+report_checks -path_delay max -group_path_count 10 -format end >> $::env(REPORT_FILE)
+report_checks -path_delay min -group_path_count 10 -format end >> $::env(REPORT_FILE)
+report_checks -path_delay max -format full_clock -digits 3 >> $::env(REPORT_FILE)
+report_checks -path_delay min -format full_clock -digits 3 >> $::env(REPORT_FILE)
 
 finish "$check $mode $corner"
