@@ -7,11 +7,13 @@ YOSYS      ?= yosys
 PYTHON_EXE ?= python3
 LAYPNR     ?= $(or $(OPENROAD_EXE),laypnr)
 
-# laypnr derates the clock path to a port delay's -reference_pin, which the
-# sign-off's timer does not, so its port paths read up to 0.23 ns worse
-# (reg_rdata[31] at the top level: -1.002 ns against -0.774 ns). The flat
-# timing therefore runs in OpenROAD, as the sign-off does.
-FLAT_TIMER ?= openroad
+# OpenROAD leaves the partitions' side of every boundary net without
+# parasitics under link_design -hier (340 drivers partially annotated), so
+# the flat timing runs in laypnr, which joins them. laypnr derates the clock
+# path to a port delay's -reference_pin, which the sign-off's timer does
+# not, so port paths read worse than in the sign-off (reg_rdata[31] at the
+# top level: -1.002 ns against -0.774 ns).
+FLAT_TIMER ?= $(LAYPNR)
 OWN_WALL_S ?= 1800
 
 OWN_DIR      ?= build/own-checks
