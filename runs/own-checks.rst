@@ -11,28 +11,28 @@ First runs of the own checks
 
 The own checks of ``tools/checks.mk`` ran on the partition's whole sign-off
 that gave SIGNOFF PASS (``build/signoff/gdm_core``, *Sign-off of the routed
-partition*) and on the top level's final files of route-ebro_gdm-4
-(*Clock tree and routing of the top level*). The top level had no
-sign-off run yet, so its netlist, DEF and GDS were taken from the flow, and
-the flow's own extraction stood in for the sign-off's parasitics, one file
-for both corners. The top level's figures below are therefore estimates,
-and its current density was not run. The results are given in the
-following table.
+partition*) and on the top level's whole sign-off while it ran
+(``build/signoff/ebro_gdm``): its netlist, DEF and parasitics were read once
+they were written, and its supply analysis was not yet there. The top
+level's GDS is that of route-ebro_gdm-4 (*Clock tree and routing of the top
+level*). The results are given in the following table.
 
 ==================  ========  ====================================  ==================  ======
 Check               Level     Figure                                Limit               Result
 ==================  ========  ====================================  ==================  ======
-flat timing, setup  both      +0.705 ns (``scan_capture``, slow)    0                   pass
-flat timing, hold   both      +0.068 ns (fast)                      0                   pass
-insertion delay     both      4.642 ns (slow)                       5.1 ns              pass
-skew                both      0.473 ns (slow), 0.165 ns (fast),     0.7 ns              pass
+flat timing, setup  both      +1.178 ns (``func``, slow)            0                   pass
+flat timing, hold   both      -1.002 ns (slow) and -0.423 ns        0                   FAIL
+                              (fast) on ``reg_rdata``; +0.06 ns on
+                              ``clk``
+insertion delay     both      4.686 ns (slow)                       5.1 ns              pass
+skew                both      0.548 ns (slow), 0.155 ns (fast),     0.7 ns              pass
                               over 11,926 registers
-port registers      top       +0.338 ns from the mean (slow)        0.3 ns              FAIL
-clock rule          top       18 trunk and branch nets routed with  double width and    pass
+port registers      top       +0.372 ns from the mean (slow)        0.3 ns              FAIL
+clock rule          top       15 trunk and branch nets routed with  double width and    pass
                               ``clock_double``                      spacing
 current density     gdm_core  9.6% of the DC limit at 1.25 times    60%                 pass
                               the peak (Metal1 rail)
-current density     ebro_gdm  not run, no supply analysis           60%                 open
+current density     ebro_gdm  not run, no supply analysis yet       60%                 open
 TopMetal2 spacing   top       0 violations over 61 lines            5 um beyond 50 um   pass
 scan shift          gdm_core  2 chains of 1,165                     every chain         pass
 scan shift          top       11 chains, 12,009 flip-flops          every chain         pass
@@ -40,24 +40,34 @@ scan shift          top       11 chains, 12,009 flip-flops          every chain 
 
 The flat timing read 11 tie-cell nets without parasitics and no other net
 without them, so the partitions' parasitics joined the top level's at every
-port. The flat figures agree with those of route-ebro_gdm-4, which counted
-the partitions' registers through their Liberty latency: the same
-insertion delay and skew, and the same latest register.
+port. Every path on ``clk`` meets hold, the closest by 0.06 ns at the fast
+corner, and setup is met by 1.178 ns.
 
-2. Port registers
-=================
+2. Misses
+=========
 
-The bin input registers of core 0, at the west end of the spine, arrive
-latest::
+The hold misses are all on the outputs of the register port, which launch
+from ``u_reg_port``'s registers on an early gated branch of ``reg_clk``
+(1.65 ns at the slow corner). Their budget counts from the register nearest
+the mean arrival of ``reg_clk``, ``u_reg_port.access_addr[5]``, which lies
+on a late gated branch (3.33 ns), so the output changes before that
+reference arrives::
 
-    CLOCK slow  registers  11926  insertion  4.642 ns  skew  0.473 ns  mean  4.304 ns
-    PORTS slow  registers    225  farthest +0.338 ns from the mean at g_bin[0].u_bin_port.input_data[20]$_DFF_P_/CLK
+    reg_rdata[31] (output)                  3.61    2.61   -1.00 (VIOLATED)
 
-Over the registers of both levels the mean lies 34 ps earlier than over the
-top level's own, so the miss is 38 ps beyond the 300 ps target, against
-4 ps in the top level's own count. Sign-off allows 500 ps beside macros,
-and the target of 300 ps is that of *Ebro-GDM design specification*,
-section 7.2.
+The sign-off's own timing of the top level reports the same path at
+-0.774 ns. The flat figure is 0.23 ns worse, because the timer of the flat
+run derates the clock path to the reference pin, which the sign-off's timer
+does not.
+
+The bin input registers of core 1 arrive latest, beyond 300 ps from the
+mean arrival over the registers of both levels::
+
+    CLOCK slow  registers  11926  insertion  4.686 ns  skew  0.548 ns  mean  4.314 ns
+    PORTS slow  registers    225  farthest +0.372 ns from the mean at g_bin[1].u_bin_port.input_data[21]$_DFF_P_/CLK
+
+Sign-off allows 500 ps beside macros, and the target of 300 ps is that of
+*Ebro-GDM design specification*, section 7.2.
 
 3. SRAM clock lead
 ==================
@@ -69,7 +79,7 @@ macro's own clock arrival. It is given in the following table.
 Macros                Slow          Fast
 ====================  ============  ============
 partitions' SRAMs     1.115-1.143   0.480-0.491
-frame SRAMs           1.005-1.029   0.416-0.424
+frame SRAMs           1.017-1.022   0.419-0.422
 ====================  ============  ============
 
 4. Current density
@@ -93,8 +103,8 @@ the analysis splits into several links were judged whole.
 files. Each case was rejected for its own reason, as the following lines
 show::
 
-    FAIL setup slack -58.794 ns
-    FAIL insertion delay 10.642 ns over 5.100 ns at g_bin[0].u_bin_port.input_data[20]$_DFF_P_/CLK
+    FAIL setup slack -58.561 ns
+    FAIL insertion delay 10.686 ns over 5.100 ns at g_bin[1].u_bin_port.input_data[21]$_DFF_P_/CLK
     FAIL clock_branch_u_core0_out has no non-default rule
     FAIL 1 items over 60% of their limit
     FAIL tests/cases/current_density/unreadable/VDD.current.csv:3: cannot read 'Metal1,50.0000,3.7800,Metal1,90.0000,3.7800,n/a'
@@ -104,9 +114,11 @@ show::
 6. Open and not checked
 =======================
 
-The top level's checks must run again on its sign-off files, and its
-current density needs that run's supply analysis. The current density is
-judged on each level alone, not on both grids solved as one network. The
-clock rule checks that each trunk and branch net carries the rule and is
-routed, not the width of each routed segment, and the router tapers the
-wires at the pins.
+The top level's current density waits for the supply analysis of its
+sign-off, and its GDS was that of the flow, not a rebuilt one. The current
+density is judged on each level alone, not on both grids solved as one
+network, so the partition's TopMetal1 straps are judged only where the top
+level's analysis reaches them as the partition's pins. The clock rule
+checks that each trunk and branch net carries the rule and is routed, not
+the width of each routed segment, and the router tapers the wires at the
+pins.
