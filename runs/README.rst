@@ -69,5 +69,6 @@ route-ebro_gdm-2      ebro_gdm    GDS             +0.633    0         -0.089  0 
 route-ebro_gdm-3      ebro_gdm    GDS             +0.882    0         +0.304  0         1     --                     route-ebro_gdm.rst
 route-ebro_gdm-4      ebro_gdm    GDS             +0.670    0         +0.134  0         0     319,717 + 186,361      route-ebro_gdm.rst
 route-ebro_gdm-5      ebro_gdm    GDS             --        --        --      0         0     --                     route-ebro_gdm.rst
+route-ebro_gdm-6      ebro_gdm    GDS             +1.134    0         +0.041  0         0     --                     route-ebro_gdm.rst
 signoff-ebro_gdm-1    ebro_gdm    sign-off        -1.094    --        -0.774  --        32    323,234 + 186,361      signoff-ebro_gdm.rst
 ====================  ==========  ==============  ========  ========  ======  ========  ====  =====================  ====================

@@ -49,6 +49,8 @@ route-ebro_gdm-2  aims for the extracted tree, nets     +0.633    -0.089    0   
 route-ebro_gdm-3  hold margin 0.25 ns                   +0.882    +0.304    0         --        1
 route-ebro_gdm-4  hold margin 0.2 ns, three rounds of   +0.670    +0.134    0         0.473     0
                   routing again
+route-ebro_gdm-6  reg_clk leaves balanced, input       +1.134    +0.041    0         0.424     0
+                  buffers kept, resets held in capture
 ================  ====================================  ========  ========  ========  ========  ======
 
 Skew is the spread of the top level's own register arrivals at the slow
@@ -235,7 +237,91 @@ The port registers now lie within 300 ps of the mean, where run 4 had
 them 4 ps beyond it. The layout of this run is the one given to the whole
 sign-off of the top level (record *Sign-off of the top level*).
 
-7. Open and not checked
+7. Sign-off fixes
+=================
+
+The whole sign-off of route-ebro_gdm-5 failed on the top level's output
+hold, on setup and port skew in ``scan_capture``, on one port buffer and
+on the equivalence of the partitions' scan inputs. Run route-ebro_gdm-6
+rebuilt the layout from the clock tree on with the changes below
+(``make final-ebro_gdm``, six threads, about five minutes).
+
+Output hold of the register port
+--------------------------------
+
+33 of the 112 output endpoints missed hold in every mode and corner::
+
+    output_hold/func/slow_1p08V_125C: -0.77447 ns (at least 0),
+      u_reg_port.reg_rdata[31]$_DFFE_PP0P_/Q to reg_rdata[31]; 33 of 112 endpoints miss
+
+The ``reg_clk`` tree clocked its registers in two groups. Those behind the
+capture gate (the held access words) arrived at 3.30 to 3.46 ns at the slow
+corner, and those behind the host gate (read data, acknowledge, host
+state) or on the tree directly (reply synchronizer, reset register) at
+1.17 to 1.65 ns. The output budget counts from the register nearest the
+mean arrival, which at sign-off was an access register at 3.33 ns, so the
+read data left 1.7 ns early. The flow had picked a host register as that
+reference when it read the constraints after the tree, and its hold repair
+saw no miss. The balance step now delays the early ``reg_clk`` leaves as it
+does those of ``clk``, aiming 0.2 ns behind the latest leaf. Six leaf nets
+took 34 delay cells, and the 83 registers of ``reg_clk`` now arrive within
+0.34 ns of each other.
+
+Resets in scan capture
+----------------------
+
+Setup failed in ``scan_capture`` from ``rst_n`` to the read data registers
+(-1.094 ns, 37 endpoints), and the reset register ``u_reset_reg.stage2``
+stood 1.397 ns from the ``reg_clk`` mean, where 1.2 ns is allowed. At-speed
+capture runs with both resets held inactive, so the constraints now hold
+``rst_n`` and ``reg_rst_n`` at 1 in ``scan_capture`` alone. The reset paths
+stay timed in ``scan_shift``, and the resets are free in ``func``,
+``mbist`` and ``scan_shift``. The reset budget of ``scan_capture`` left the
+sign-off configuration. The early sign-off of the synthesized netlist
+passes the constraint checks (sdc, constrained, exceptions), and crossings
+passes on the routed netlist.
+
+Port buffer and scan inputs
+---------------------------
+
+After the repair on the tree ``m_axis_tready`` drove a gate directly. The
+balance step now puts a buffer next to each input pin that reaches more
+than buffers and keeps it from later repair. It buffered ``m_axis_tready``,
+and also ``test_mode`` and ``mbist_mode``, which the port buffering of
+placement skips because they are under case analysis.
+
+The chains reach the partitions' ``scan_in`` pins through top-level
+flip-flops, while the synthesized netlist ties them to the ``scan_in``
+ports, so eight macro inputs differed in the equivalence check. The
+partitions read them only while ``scan_en`` is high, and the check now
+holds them at 0 in its functional comparison. Listing them as inserted
+ports does not serve, because the check takes top-level ports only there.
+
+Result
+------
+
+The two runs are compared in the following table, from sign-off on the
+extracted layout (slack, clocks, electrical and equiv only for run 6).
+
+========================================  =================  =================
+Item                                      route-ebro_gdm-5   route-ebro_gdm-6
+========================================  =================  =================
+output hold, slow                         -0.774 ns          +0.653 ns
+output hold, fast                         -0.334 ns          +0.226 ns
+setup, ``scan_capture``, slow             -1.094 ns          +1.134 ns
+hold, worst mode and corner               -0.774 ns          +0.041 ns
+``reg_clk`` registers, spread, slow       2.29 ns            0.34 ns
+``reg_clk`` port skew, worst mode, slow   1.397 ns           0.277 ns
+``clk`` top registers, spread, slow       0.442 ns           0.424 ns
+hold buffers, tree and global route       1,702              1,563
+ports without a buffer                    1                  0
+macro inputs that differ                  8                  0
+========================================  =================  =================
+
+The worst output hold is now at ``scan_out[10]``, and the worst hold of all
+at the bin input ``s1_axis_tdata[21]`` at the fast corner, as before.
+
+8. Open and not checked
 =======================
 
 The farthest port register lies 4 ps beyond 300 ps from the mean at the
@@ -250,3 +336,15 @@ its south and north edges, where the rails and via stacks of the outermost
 rows lie on the die's edge. Metal fill was not added, at either level. The
 clock figures rest on the partition's Liberty latency, not on flat timing
 across both levels.
+
+On route-ebro_gdm-6, routing, antenna, LVS, rtl and crossings pass. DRC
+still fails on the 32 off-grid TopMetal2 pin shapes of the supply taps, as
+on run 5. Power, IR drop, the bench and the remaining checks did not run
+on this layout. The final target of the make file does not depend on the
+flow's hook scripts, so the results of the tree, routing and finishing
+stages were cleared by hand before this rebuild. The flow ran on six
+threads where the make file sets eight. The port budgets' reference
+register is fixed when the flow reads the constraints after the tree, and
+is not taken again from the routed clock. The input buffers of
+``test_mode`` and ``mbist_mode`` are not needed at sign-off, where both are
+held.
