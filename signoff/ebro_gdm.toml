@@ -129,7 +129,8 @@ reason = "the chains are stitched by location after global placement, through th
 # Power
 # ============================================================================
 [power]
-workload = "test=workload"
+# references loaded at the register clock that sign-off times, 40 ns
+workload = "test=workload +bulk_period_ns=40"
 # the sustained part of the run, all four cores at full bin rate
 from_ns  = "sustained_from_ns"
 to_ns    = "sustained_to_ns"
