@@ -901,3 +901,18 @@ BIST IR drop            static drop on the BIST run's activity          1.0% and
 the command and these scripts. The design is signed off when one such run
 gives SIGNOFF PASS at both levels and the scripts pass. Until then each
 miss stands in ``signoff/pending`` with its figure.
+
+11. RTL freeze
+==============
+
+The RTL is frozen at commit 2eb44be, with 14 CORDIC iterations. The die
+outlines that 52% standard-cell utilization in the partitions gives are
+listed in the following table. They are goals on ``die_area_um2`` of each
+level's sign-off configuration.
+
+==============  ==============  ===============  ==================
+Level           Width (um)      Height (um)      Area (um2)
+==============  ==============  ===============  ==================
+``gdm_core``    1,391.04        733.32           1,020,078
+``ebro_gdm``    2,907.36        1,818.18         5,286,104
+==============  ==============  ===============  ==================
