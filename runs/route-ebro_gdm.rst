@@ -49,7 +49,7 @@ route-ebro_gdm-2  aims for the extracted tree, nets     +0.633    -0.089    0   
 route-ebro_gdm-3  hold margin 0.25 ns                   +0.882    +0.304    0         --        1
 route-ebro_gdm-4  hold margin 0.2 ns, three rounds of   +0.670    +0.134    0         0.473     0
                   routing again
-route-ebro_gdm-6  reg_clk leaves balanced, input       +1.134    +0.041    0         0.424     0
+route-ebro_gdm-6  reg_clk leaves balanced, input        +1.134    +0.041    0         0.424     0
                   buffers kept, resets held in capture
 ================  ====================================  ========  ========  ========  ========  ======
 
@@ -321,7 +321,23 @@ macro inputs that differ                  8                  0
 The worst output hold is now at ``scan_out[10]``, and the worst hold of all
 at the bin input ``s1_axis_tdata[21]`` at the fast corner, as before.
 
-8. Open and not checked
+
+8. Taps on the drawing grid
+===========================
+
+Run route-ebro_gdm-7 rebuilt the top level from its floorplan with the
+supply taps' centers rounded to 10 nm, after the first whole sign-off found
+32 TopMetal2 pin shapes off the kit's 5 nm grid. With the fixes of run
+route-ebro_gdm-6 in place, the clock report reads::
+
+    CLOCK slow  all levels  insertion  4.460  skew  0.424 ns (partitions at their mean)
+    CLOCK slow  port registers  227  farthest from mean +0.270 ns
+    LEAD  slow  u_frame0.u_macro/A_CLK   lead to 155 facing  0.941  to top mean  1.008 ns
+
+Its slack and hold are those of the second whole sign-off (record *Sign-off
+of the top level*).
+
+9. Open and not checked
 =======================
 
 The farthest port register lies 4 ps beyond 300 ps from the mean at the

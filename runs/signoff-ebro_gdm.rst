@@ -72,26 +72,60 @@ drawing grid (``rule/topmetal2_pin_Offgrid``). The taps were placed at a
 fraction of the die width rounded to 1 nm. Fix: tap centers rounded to
 10 nm.
 
-3. Figures
+3. Second run
+=============
+
+Run signoff-ebro_gdm-2 (``-j 12 --record``, 43 minutes) read the top level
+rebuilt with these fixes (run route-ebro_gdm-7: the rebalanced register
+clock, the resets held in capture, the input buffers and the taps on the
+drawing grid). Slack, clocks, electrical, equiv, rtl, power and IR drop
+now passed::
+
+    SIGNOFF FAIL ebro_gdm (not signed off): 26 passed; failed: drc, lvs, levels; open: mutants; not applicable: frozen, rebuilt, faults, record
+
+The three failures have one cause. A second whole sign-off of the
+partition was started in the same folder while this run was going, which
+emptied the partition's passing report, so ``levels`` found no run that had
+judged the partition's GDS::
+
+    fail gdm_core: no run of its own has judged this GDS; see 'signoff help levels'
+    error inside/gdm_core: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+
+Without that report the DRC read the partitions' insides as well, and
+found 12,288 Metal1 pin shapes off the 5 nm grid (``rule/metal1_pin_Offgrid``,
+first at (2,864.55, 1,645.32), inside the mirrored ``u_core2``), which the
+partition's own DRC had passed in its own orientation. The off-grid
+TopMetal2 taps of the first run were gone. The power of the partitions
+came from their Liberty alone in this run, so the top level's IR drop is an
+estimate. The verdict of a run with the partition's report in place is
+given in section 5.
+
+4. Figures
 ==========
 
 The main figures of the run are given in the following table.
 
-==================================  ========================================
-Figure                              signoff-ebro_gdm-1
-==================================  ========================================
-setup slack, func, slow corner      +1.179 ns
-worst setup slack                   -1.094 ns (scan_capture, reset)
-worst hold slack                    -0.774 ns (register port outputs)
-placed cells of the top level       19,261
-cells of all levels                 68,430
-standard-cell area                  323,234 um2
-die                                 2,907.36 x 1,818.18 um
-DRC markers                         32 (one rule)
-router markers                      0
-==================================  ========================================
+==================================  ==================  ==================
+Figure                              signoff-ebro_gdm-1  signoff-ebro_gdm-2
+==================================  ==================  ==================
+worst setup slack                   -1.094 ns           +1.134 ns
+worst hold slack                    -0.774 ns           +0.041 ns
+power on the sustained window       not computed        9.07 mW (top's own
+                                                        cells, estimate)
+standard-cell area                  323,234 um2         321,350 um2
+die                                 2,907.36 x          2,907.36 x
+                                    1,818.18 um         1,818.18 um
+DRC markers                         32 (one rule)       12,288 (partition
+                                                        insides, see above)
+router markers                      0                   0
+==================================  ==================  ==================
 
-4. Not checked
+5. Third run
+============
+
+THIRD_RUN
+
+6. Not checked
 ==============
 
 Power, IR drop and current density of the top level were not computed in

@@ -3,18 +3,19 @@ ebro_gdm,bench_cycles,14628
 ebro_gdm,bench_sustained_from_ns,1.38957e+06
 ebro_gdm,bench_sustained_to_ns,1.52002e+06
 ebro_gdm,bench_sweep_cycles,2048
-ebro_gdm,cell_area_um2,323234
+ebro_gdm,cell_area_um2,321350
 ebro_gdm,core_area_um2,5.2861e+06
 ebro_gdm,die_area_um2,5.2861e+06
-ebro_gdm,excepted_endpoints,1128
-ebro_gdm,exceptions,9
-ebro_gdm,hold_slack_ns,-0.774466
+ebro_gdm,excepted_endpoints,1114
+ebro_gdm,exceptions,10
+ebro_gdm,hold_slack_ns,0.040807
 ebro_gdm,max_delays_ns,58.68
 ebro_gdm,period_ns,8.68
-ebro_gdm,setup_slack_ns,-1.09442
+ebro_gdm,power_mw,9.06552
+ebro_gdm,setup_slack_ns,1.13393
 ebro_gdm,synth_cells,12384
-ebro_gdm,timed_endpoints,26970
-ebro_gdm,wire_length_um,1.62442e+06
+ebro_gdm,timed_endpoints,26489
+ebro_gdm,wire_length_um,1.62466e+06
 gdm_core,bench_cycles,14628
 gdm_core,bench_sustained_from_ns,1.38957e+06
 gdm_core,bench_sustained_to_ns,1.52002e+06
