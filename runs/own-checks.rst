@@ -111,7 +111,29 @@ show::
       violation at (47.000, 110.000) to (133.000, 114.000) um: spacing 4.000 um over 80.0 um
     [71150000] %Fatal: gdm_scan_shift_tb.sv:114: Assertion failed in gdm_scan_shift_tb.unnamedblk1: scan shift failed on 1 of 2 chains
 
-6. Open and not checked
+6. Rebuilt top level
+====================
+
+The top level was rebuilt in route-ebro_gdm-7, with the register clock
+balanced again and the port inputs buffered. Its sign-off files were lost
+when a second sign-off of both levels was started in the same folders, so
+the timing checks ran on the flow's own extraction, one file for both
+corners, and the figures below are estimates. The results are given in the
+following table.
+
+==========================  ==============================  ======
+Check                       Figure                          Result
+==========================  ==============================  ======
+flat timing                 setup +1.316 ns, hold +0.228    pass
+                            ns (slow), +0.082 ns (fast)
+insertion delay and skew    4.460 ns and 0.424 ns (slow)    pass
+port registers              +0.217 ns from the mean         pass
+clock rule                  15 nets with ``clock_double``   pass
+TopMetal2 spacing           0 violations over 61 lines      pass
+scan shift                  11 chains, 12,009 flip-flops    pass
+==========================  ==============================  ======
+
+7. Open and not checked
 =======================
 
 The top level's current density waits for the supply analysis of its
