@@ -73,4 +73,5 @@ route-ebro_gdm-6      ebro_gdm    GDS             +1.134    0         +0.041  0 
 route-ebro_gdm-7      ebro_gdm    GDS             +1.134    0         +0.041  0         --      321,350 + 186,361      route-ebro_gdm.rst
 signoff-ebro_gdm-1    ebro_gdm    sign-off        -1.094    --        -0.774  --        32      323,234 + 186,361      signoff-ebro_gdm.rst
 signoff-ebro_gdm-2    ebro_gdm    sign-off        +1.134    0         +0.041  --        12,288  321,350 + 186,361      signoff-ebro_gdm.rst
+signoff-ebro_gdm-3    ebro_gdm    sign-off        +1.134    0         +0.041  --        0       321,350 + 186,361      signoff-ebro_gdm.rst
 ====================  ==========  ==============  ========  ========  ======  ========  ======  =====================  ====================

@@ -123,7 +123,22 @@ router markers                      0                   0
 5. Third run
 ============
 
-THIRD_RUN
+Run signoff-ebro_gdm-3 (``-j 12 --record``, 15 minutes) read the same
+layout as run 2, with the partition's passing report in place (a whole
+partition run on the same GDS, which gave SIGNOFF PASS). DRC, LVS and
+levels now passed, and the partitions' power counted with the 16.15 mW of
+their own run (73.66 mW in all on the sustained window)::
+
+    SIGNOFF FAIL ebro_gdm (not signed off): 28 passed; failed: ir; open: mutants; not applicable: frozen, rebuilt, faults, record
+    fail drop/VSS: 1.0825 % (at most 1), 13 mV at rebuffer3137 (749.725, 1065.75)
+
+VDD stays within 1.0%. The worst VSS drop lies at a spine cell beside the
+north-west partition, far from the two VSS taps of the north edge, where
+the spine's cells reach VSS only through their Metal1 rails and the
+TopMetal1 straps of their rail every 201.6 um. The miss stands in
+``signoff/pending`` with this figure. A denser VSS strap set in the spine,
+or a TopMetal2 strap nearer the spine's north edge, is the next change to
+try; it was not run.
 
 6. Not checked
 ==============

@@ -11,7 +11,7 @@ ebro_gdm,exceptions,10
 ebro_gdm,hold_slack_ns,0.040807
 ebro_gdm,max_delays_ns,58.68
 ebro_gdm,period_ns,8.68
-ebro_gdm,power_mw,9.06552
+ebro_gdm,power_mw,73.657
 ebro_gdm,setup_slack_ns,1.13393
 ebro_gdm,synth_cells,12384
 ebro_gdm,timed_endpoints,26489
