@@ -133,7 +133,39 @@ TopMetal2 spacing           0 violations over 61 lines      pass
 scan shift                  11 chains, 12,009 flip-flops    pass
 ==========================  ==============================  ======
 
-7. Open and not checked
+7. On the top level's third sign-off
+====================================
+
+``make own-checks`` ran on the sign-off files of runs signoff-gdm_core-4
+(repeated on the same GDS) and signoff-ebro_gdm-3, the layout of
+route-ebro_gdm-7. The results are given in the following table.
+
+==========================  ==============================  ======
+Check                       Figure                          Result
+==========================  ==============================  ======
+flat timing                 setup +1.133 ns, hold +0.123    pass
+                            ns (slow), +0.041 ns (fast)
+insertion delay and skew    4.650 ns and 0.529 ns (slow),   pass
+                            11,926 registers
+port registers              +0.350 ns from the mean (34     fail
+                            bin input registers of core 1)
+SRAM clock lead             1.115 to 1.143 ns (partitions), listed
+                            1.003 to 1.006 ns (frames)
+clock rule                  15 nets with ``clock_double``   pass
+current density, partition  9.6% of the limit (Metal1)      pass
+current density, top level  37.1% of the limit (Metal1      pass
+                            rail at the die's south edge)
+TopMetal2 spacing           0 violations                    pass
+scan shift                  2 chains of 1,165; 11 chains,   pass
+                            12,009 flip-flops
+==========================  ==============================  ======
+
+The make target ended with ``own checks failed: own-clock-tree``. The
+port-register miss stands in ``signoff/pending``. The current density is
+judged on each level alone, with the partitions fed at their own pins; the
+joined grids stay open.
+
+8. Open and not checked
 =======================
 
 The top level's current density waits for the supply analysis of its
