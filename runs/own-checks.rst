@@ -149,8 +149,9 @@ insertion delay and skew    4.650 ns and 0.529 ns (slow),   pass
                             11,926 registers
 port registers              +0.350 ns from the mean (34     fail
                             bin input registers of core 1)
-SRAM clock lead             1.115 to 1.143 ns (partitions), listed
-                            1.003 to 1.006 ns (frames)
+SRAM clock lead             1.115 to 1.143 ns               listed
+                            (partitions), 1.003 to 1.006
+                            ns (frames)
 clock rule                  15 nets with ``clock_double``   pass
 current density, partition  9.6% of the limit (Metal1)      pass
 current density, top level  37.1% of the limit (Metal1      pass
