@@ -149,11 +149,3 @@ sources.VSS = [["TopMetal2",  969.0, 1810.0], ["TopMetal2", 1938.3, 1810.0],
 # this size; a release leaves them out above 10,000 cells as well.
 [decks]
 extra_rules = false
-
-# ============================================================================
-# Goals
-# ============================================================================
-# The die outline frozen with the RTL (specification, section 11)
-[[goal]]
-figure = "die_area_um2"
-max    = 5286104

@@ -94,11 +94,3 @@ workload = "test=workload"
 # the sustained part of the run, all four cores at full bin rate
 from_ns  = "sustained_from_ns"
 to_ns    = "sustained_to_ns"
-
-# ============================================================================
-# Goals
-# ============================================================================
-# The die outline frozen with the RTL (specification, section 11)
-[[goal]]
-figure = "die_area_um2"
-max    = 1020078
