@@ -322,7 +322,8 @@ define flow_top_clock_report
 . $(call flow_views,ebro_gdm) && for corner in slow fast; do \
   libs=$${corner^^}_LIB_FILES; partition=$$(echo $${!libs} | tr ' ' '\n' | grep gdm_core_); \
   CORNER=$$corner LIB_FILES="$$(echo $${!libs} | sed 's|$(EBRO_GDM_SRAM_LEAD)|$(EBRO_GDM_SRAM_KIT)|')" \
-  PARTITION_LIB=$$partition ODB_FILE=$(EBRO_GDM_RESULTS)/$(1).odb \
+  PARTITION_LIB=$$partition PARTITION_NETLIST=$(FLOW_WORK)/gdm_core/final/gdm_core.v \
+  ODB_FILE=$(EBRO_GDM_RESULTS)/$(1).odb \
   MODE_SDC=$(FLOW_ROOT)/constraints/ebro_gdm.sdc PARASITICS=$(2) $(3) \
   $(or $(OPENROAD_EXE),$(FLOW_VIEWER)) -no_init -exit $(FLOW_DIR)/ebro_gdm/clock_report.tcl || exit 1; \
 done > $(call flow_work,ebro_gdm)/$(1).clock.rpt 2>&1

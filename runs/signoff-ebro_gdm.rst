@@ -143,7 +143,11 @@ try; it was not run.
 6. Not checked
 ==============
 
-Power, IR drop and current density of the top level were not computed in
-this run. The kit's extra DRC rules and the density rules were not run.
-Flat timing through the partitions is not part of the command and is left
-to the project's own script.
+Run 1 stopped before power and IR drop. Runs 2 and 3 computed both: power
+on the sustained window (73.66 mW in run 3 with the partitions' own run
+counted) and the static IR drop of each rail (VDD within 1.0%, VSS 1.0825%
+in run 3). The command does not judge current density, which is left to
+the project's own script (*Ebro-GDM design specification*, section 10.2).
+The kit's extra DRC rules and the density rules were not run. Flat timing
+through the partitions is not part of the command and is left to the
+project's own script.

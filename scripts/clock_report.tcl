@@ -11,10 +11,6 @@ set skew_limit      0.700
 set port_limit      0.300
 set judge_tree [expr {$corner == "slow"}]
 
-# Arrivals are nominal: the derates of the constraints stand for variation
-# between paths, not for the tree's own budget.
-unset_timing_derate
-
 proc arrival { pin side } {
   return [get_property $pin arrival_${side}_rise]
 }
@@ -42,6 +38,20 @@ if { [llength $register_pins] == 0 } {
   fail "no register on clk"
   finish "$check $mode $corner"
 }
+
+# Port registers are measured as the port budgets count: each register at
+# the midpoint of its early and late arrival under the constraints' derates,
+# against the mean of that figure over the registers of both levels. The
+# flow's clock report of the top level uses the same definition.
+set midpoint {}
+foreach pin $register_pins {
+  dict set midpoint [get_full_name $pin] [expr {([arrival $pin min] + [arrival $pin max]) / 2.0}]
+}
+set port_mean [mean [dict values $midpoint]]
+
+# Insertion delay and skew are nominal: the derates of the constraints
+# stand for variation between paths, not for the tree's own budget.
+unset_timing_derate
 
 set late  {}
 set early {}
@@ -126,7 +136,7 @@ set worst_gap 0.0
 set worst_pin ""
 set port_misses 0
 dict for {pin ports} $port_registers {
-  set gap [expr {[dict get $late $pin] - $mean}]
+  set gap [expr {[dict get $midpoint $pin] - $port_mean}]
   if { abs($gap) > abs($worst_gap) } {
     set worst_gap $gap
     set worst_pin $pin
@@ -138,8 +148,8 @@ dict for {pin ports} $port_registers {
     }
   }
 }
-puts [format "PORTS %-5s registers %6d  farthest %+6.3f ns from the mean at %s" \
-        $corner [dict size $port_registers] $worst_gap $worst_pin]
+puts [format "PORTS %-5s registers %6d  mean %6.3f ns  farthest %+6.3f ns from the mean at %s" \
+        $corner [dict size $port_registers] $port_mean $worst_gap $worst_pin]
 if { [dict size $port_registers] == 0 } {
   fail "no port register found"
 }

@@ -27,6 +27,25 @@ if { $::env(DESIGN_NAME) == "ebro_gdm" } {
   }
   utl::report "Channels and east margin: $removed rows removed"
 
+  # The spine's TopMetal1 straps stop short of the partitions, so the outer
+  # rail of the spine's first and last row got no via (PDN-0110) and fed
+  # its cells along Metal1 from the west margin. That gave the top level's
+  # worst VSS drop (run signoff-ebro_gdm-3). Both rows go.
+  set height   [[[ord::get_db] findMaster gdm_core] getHeight]
+  set bottom_y [expr {[ord::microns_to_dbu $::edge_margin] + $height}]
+  set top_y    [expr {[[$block getDieArea] yMax] - [ord::microns_to_dbu $::edge_margin] - $height}]
+  set reach    [ord::microns_to_dbu [expr {$::partition_halo + 3.78}]]
+  set removed 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if { ([$box yMin] >= $bottom_y && [$box yMin] < $bottom_y + $reach) ||
+         ([$box yMax] <= $top_y && [$box yMax] > $top_y - $reach) } {
+      odb::dbRow_destroy $row
+      incr removed
+    }
+  }
+  utl::report "Spine: $removed rows next to the partitions removed"
+
   # The register port climbs the south channel from the south margin into
   # the spine. The rows at both of its ends are cut where they cross the
   # channel, so that the channel's supply straps take no via stacks down to

@@ -70,9 +70,16 @@ set ::inside [liberty_latency $::env(PARTITION_SLOW_LIB) gdm_core clk]
 
 # Once extracted, the top level's long tree arrived about 0.19 ns later
 # than on global routes, against 0.02 ns on the short branches and the
-# frame SRAMs, so the partitions and the SRAM lead aim that much behind
-# the top level's mean
+# frame SRAMs, so the SRAM lead aims that much behind the top level's mean
 set ::top_shift 0.15
+
+# The leaves at the far ends of the spine cannot come earlier, and with
+# sign-off's parasitics they arrived 0.30 ns later than on global routes.
+# The bin input registers of u_core1 then lay 0.35 ns after the mean of
+# both levels (run signoff-ebro_gdm-3). The partitions, which hold four
+# fifths of the registers, therefore aim 0.25 ns behind the top level's
+# mean, which draws the mean of both levels towards those leaves.
+set ::partition_shift 0.25
 
 proc report_balance {} {
   set sum 0.0
@@ -83,7 +90,7 @@ proc report_balance {} {
   set top [mean_clock_arrival clk slow]
   utl::report [format "Clock balance: partitions %.3f ns (%.3f inside), top registers %.3f ns" \
                  $partitions $::inside $top]
-  return [expr {$partitions - $top - $::top_shift}]
+  return [expr {$partitions - $top - $::partition_shift}]
 }
 
 # Delay cell for a gap (ns): the largest whose delay at the slow corner
@@ -139,7 +146,7 @@ proc delay_pins { groups aims {clock clk} } {
 
 # The tree builder balances the branches behind clock gates only coarsely
 # against the registers that hang on the tree directly, and the leaves at
-# the ends of the spine come out late. Every leaf net more than 0.2 ns
+# the ends of the spine come out late. Every leaf net more than 0.15 ns
 # ahead of the latest gets delay cells in front of its registers, or more
 # than 0.1 ns ahead of the mean where the spread is smaller.
 set groups {}
@@ -154,7 +161,7 @@ set latest 0.0
 foreach {net pins} $groups {
   set latest [expr {max($latest, [pin_arrival [lindex $pins 0]])}]
 }
-set register_aim [expr {max([mean_clock_arrival clk slow] - 0.1, $latest - 0.2)}]
+set register_aim [expr {max([mean_clock_arrival clk slow] - 0.1, $latest - 0.15)}]
 set aims {}
 foreach net [dict keys $groups] {
   dict set aims $net $register_aim
@@ -170,12 +177,13 @@ delay_pins $groups $aims
 # a buffer: behind the top level's tree root when the partitions'
 # registers come later, else in front of the four branch buffers, which
 # keeps the branches equal. Cells on the branches get the trunk's rule,
-# and stand 12 um north of the root, because the wide nets of the rule
-# crowded the tracks at the root itself.
+# and stand in a column from 12 um north of the root, 10 um apart, because
+# the wide nets of the rule crowded the tracks at the root itself. With
+# five cells at one spot, a jog of one of their nets came 0.38 um from a
+# supply strap, under the rule's 0.42 um.
 set root [$block findInst clock_tree_root]
 lassign [$root getLocation] root_x root_y
 set location [list [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y]]
-set branch_location [list [ord::dbu_to_microns $root_x] [expr {[ord::dbu_to_microns $root_y] + 12.0}]]
 set tree_net [[$root findITerm X] getNet]
 set branch_pins  {}
 set branch_cells {}
@@ -197,6 +205,8 @@ while { $inserted < 10 && ($gap < 0.0) == $on_branches } {
   if { $on_branches } {
     unset_dont_touch $branch_cells
     [[db_iterm [lindex $branch_pins 0]] getNet] setDoNotTouch 0
+    set branch_location [list [ord::dbu_to_microns $root_x] \
+                           [expr {[ord::dbu_to_microns $root_y] + 12.0 + 10.0 * $inserted}]]
     set delay [insert_buffer -buffer_cell $cell -load_pins $branch_pins -location $branch_location \
                  -buffer_name clock_branch_delay -net_name clk_branch_delay]
     set_dont_touch $branch_cells

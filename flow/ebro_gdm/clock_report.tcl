@@ -105,6 +105,25 @@ puts [format "CLOCK %-5s all levels  insertion %6.3f  skew %6.3f ns (partitions 
 # Port registers
 # ----------------------------------------------------------------------------
 
+# Port registers are measured against the mean of both levels, as the
+# project's own clock check does: each partition counts with its register
+# count at its clk pin plus the latency inside. The count comes from the
+# partition's final netlist.
+set handle [open $::env(PARTITION_NETLIST)]
+set partition_registers [llength [regexp -all -line -inline {^\s*sg13g2_s?dfr\w*\s} [read $handle]]]
+close $handle
+if { $partition_registers == 0 } {
+  utl::error FLW 973 "clock_report: no register in $::env(PARTITION_NETLIST)"
+}
+set sum [tcl::mathop::+ {*}$values]
+set count [llength $values]
+foreach inst [get_cells -filter "ref_name == gdm_core"] {
+  set at [expr {[arrival [get_pins [get_full_name $inst]/clk]] + $inside}]
+  set sum [expr {$sum + $partition_registers * $at}]
+  incr count $partition_registers
+}
+set levels_mean [expr {$sum / $count}]
+
 set port_registers {}
 foreach pin [get_fanout -from [all_inputs -no_clocks] -flat -endpoints_only] {
   set name [get_full_name [$pin instance]]
@@ -121,13 +140,13 @@ foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
 set worst 0.0
 set worst_name ""
 dict for {name at} $port_registers {
-  if { abs($at - $top_mean) > abs($worst) } {
-    set worst [expr {$at - $top_mean}]
+  if { abs($at - $levels_mean) > abs($worst) } {
+    set worst [expr {$at - $levels_mean}]
     set worst_name $name
   }
 }
-puts [format "CLOCK %-5s port registers %4d  farthest from mean %+6.3f ns (%s)" \
-        $::env(CORNER) [dict size $port_registers] $worst $worst_name]
+puts [format "CLOCK %-5s port registers %4d  mean of both levels %6.3f  farthest from it %+6.3f ns (%s)" \
+        $::env(CORNER) [dict size $port_registers] $levels_mean $worst $worst_name]
 
 # ----------------------------------------------------------------------------
 # Frame SRAM clock lead

@@ -34,7 +34,28 @@ proc marked_nets { report } {
   return $nets
 }
 
-# Up to three rounds, since a net routed again can meet another abstract
+# Drivers of the marked nets, moved 8 um east along their row. A marker
+# that stays at a partition pin of the spine's top row has its driver
+# under the Metal2 to Metal5 pads of a strap's via stack just south of the
+# pin, so the route must pass the stack and jog into the pin next to the
+# partition's obstruction (runs route-ebro_gdm-8 and 9).
+proc move_drivers { nets } {
+  set moved {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isOutputSignal] && ![$inst isBlock] && [$inst getPlacementStatus] ne "FIRM" } {
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x + [ord::microns_to_dbu 8.0]}] $y
+        lappend moved $inst
+      }
+    }
+  }
+  return $moved
+}
+
+# Up to three rounds, since a net routed again can meet another abstract.
+# The second round moves the drivers of the nets that still have markers.
 for { set round 0 } { $round < 3 } { incr round } {
   set nets [marked_nets $report]
   utl::report "Route mend: round $round, [llength $nets] nets with markers"
@@ -42,8 +63,34 @@ for { set round 0 } { $round < 3 } { incr round } {
     break
   }
   global_route -start_incremental
+  if { $round == 1 } {
+    set before {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      dict set before $inst [$inst getLocation]
+    }
+    move_drivers $nets
+    detailed_placement
+    set moved {}
+    dict for {inst location} $before {
+      if { [$inst getLocation] ne $location } {
+        lappend moved $inst
+      }
+    }
+    foreach inst $moved {
+      utl::report "Route mend: [$inst getName] moved to [lmap value [$inst getLocation] {ord::dbu_to_microns $value}]"
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] != "NULL" } {
+          lappend nets $net
+        }
+      }
+    }
+    set nets [lsort -unique $nets]
+  }
   foreach net $nets {
-    odb::dbWire_destroy [$net getWire]
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
   global_route -end_incremental
   detailed_route -output_drc $report -droute_end_iter 64
