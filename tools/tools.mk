@@ -101,13 +101,16 @@ build/ebro_gdm/eqcheck/passed: build/ebro_gdm/eqcheck/inputs.sha256
 	$(call run_eqcheck,ebro_gdm,$(TOP_SYNTH)/ebro_gdm.v,$(TOP_DEFINES),$(@D))
 	@touch $@
 
+equiv-gdm_core: build/gdm_core/eqcheck/passed
+equiv-ebro_gdm: build/ebro_gdm/eqcheck/passed
+
 # Any netlist of a level, such as the last one of the flow:
-# make eqcheck-netlist NETLIST=path [LEVEL=gdm_core]
+# make equiv-netlist NETLIST=path [LEVEL=gdm_core]
 LEVEL ?= gdm_core
 
-.PHONY: eqcheck-netlist
-eqcheck-netlist: build/$(LEVEL)/synth/$(LEVEL).v
-	@test -f "$(NETLIST)" || { echo "eqcheck-netlist: give NETLIST=path of a netlist of $(LEVEL)"; exit 1; }
+.PHONY: equiv-netlist
+equiv-netlist: build/$(LEVEL)/synth/$(LEVEL).v
+	@test -f "$(NETLIST)" || { echo "equiv-netlist: give NETLIST=path of a netlist of $(LEVEL)"; exit 1; }
 	$(call run_eqcheck,$(LEVEL),$(NETLIST),$(if $(filter gdm_core,$(LEVEL)),$(CORE_DEFINES),$(TOP_DEFINES)),build/$(LEVEL)/eqcheck-netlist)
 
 # ============================================================================
