@@ -58,10 +58,8 @@ synth: synth-gdm_core synth-ebro_gdm
 synth-gdm_core: build/gdm_core/synth/gdm_core.v
 synth-ebro_gdm: build/ebro_gdm/synth/ebro_gdm.v
 
-.PHONY: eqcheck eqcheck-gdm_core eqcheck-ebro_gdm
-eqcheck: eqcheck-gdm_core eqcheck-ebro_gdm
-eqcheck-gdm_core: build/gdm_core/eqcheck/passed
-eqcheck-ebro_gdm: build/ebro_gdm/eqcheck/passed
+.PHONY: equiv equiv-gdm_core equiv-ebro_gdm
+equiv: equiv-gdm_core equiv-ebro_gdm
 
 .PHONY: early
 early: early-gdm_core early-ebro_gdm
@@ -99,8 +97,8 @@ signoff: $(SIGNOFF_BUILD)
 help:
 	@echo "make synth            synthesis of both levels (synth-gdm_core, synth-ebro_gdm)"
 	@echo "make synth-cordic     the partition at 10, 12 and 14 CORDIC iterations"
-	@echo "make eqcheck          equivalence of both synthesized netlists with the RTL"
-	@echo "make eqcheck-netlist NETLIST=path [LEVEL=gdm_core]"
+	@echo "make equiv            equivalence of both synthesized netlists with the RTL"
+	@echo "make equiv-netlist NETLIST=path [LEVEL=gdm_core]"
 	@echo "                      equivalence of any netlist of a level with the RTL"
 	@echo "make early            early sign-off of the constraints of both levels"
 	@echo "make bench            the testbench runs of both levels"

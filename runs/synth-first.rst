@@ -10,7 +10,7 @@ First synthesis, equivalence and early sign-off
 ======
 
 Both levels were synthesized from the RTL at commit 17c578f with
-``make synth``, proved against their RTL with ``make eqcheck`` and their
+``make synth``, proved against their RTL with ``make equiv`` and their
 constraints were judged with the early sign-off on the synthesized
 netlists. The design descriptions were not yet in the repository, so the
 runs were given descriptions with the RTL file lists under ``build/``. The
@@ -104,7 +104,7 @@ Level          Check          Result
 =============  =============  ========================================================
 
 The equivalence check of the placed partition's netlist against the RTL
-(``make eqcheck-netlist``) passed in 7 s.
+(``make equiv-netlist``) passed in 7 s.
 
 6. Rerun with the design descriptions
 =====================================

@@ -57,7 +57,7 @@ step xcheck make xcheck
 step flow-gdm_core make ci-gdm_core THREADS="$THREADS"
 
 # placed partition against its RTL
-step eqcheck-gdm_core make "$placed/3_place.v" eqcheck-netlist NETLIST="$placed_real/3_place.v" LEVEL=gdm_core
+step equiv-gdm_core make "$placed/3_place.v" equiv-netlist NETLIST="$placed_real/3_place.v" LEVEL=gdm_core
 
 # constraints of both levels, the top on its synthesized netlist
 step early-gdm_core make early-gdm_core THREADS="$THREADS"
