@@ -150,14 +150,45 @@ proc drive_port { name net } {
   }
 }
 
-# Chains the flip-flops from a net onwards and returns the last Q net; a
-# synchronizer's first stage is moved off the end of the chain first
-proc stitch { flops net } {
-  set last [lindex $flops end]
-  foreach pattern $::first_stage_patterns {
-    if { [string match $pattern [$last getName]] && [llength $flops] > 1 } {
-      set flops [linsert [lrange $flops 0 end-1] end-1 $last]
+# A flip-flop whose reset pin is on a reset net rather than a tie cell
+proc has_reset { inst } {
+  set net [[$inst findITerm RESET_B] getNet]
+  if { $net == "NULL" } {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]] } {
+      return 0
     }
+  }
+  return 1
+}
+
+proc first_stage { inst } {
+  foreach pattern $::first_stage_patterns {
+    if { [string match $pattern [$inst getName]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Chains the flip-flops from a net onwards and returns the last Q net. A
+# segment that ends a chain ends on the flip-flop with a reset nearest its
+# end, which is never a synchronizer's first stage. A chain that ended on a
+# flip-flop without reset left its scan output unknown after reset in the
+# four-state simulation of the final netlist. A segment ahead of a
+# partition only keeps a first stage off its end.
+proc stitch { flops net {ends_chain 1} } {
+  for { set index [expr {[llength $flops] - 1}] } { $index >= 0 } { incr index -1 } {
+    set inst [lindex $flops $index]
+    if { ($ends_chain == 0 || [has_reset $inst]) && ![first_stage $inst] } {
+      set flops [concat [lreplace $flops $index $index] [list $inst]]
+      break
+    }
+  }
+  if { $index < 0 } {
+    utl::error FLW 915 "scan_stitch: no flip-flop to end a chain"
   }
   foreach inst $flops {
     [$inst findITerm SCD] connect $net
@@ -223,7 +254,7 @@ if { [llength $through] > 0 } {
     set net [port_net $port]
     $pin disconnect
     if { [llength $nearest] > 0 } {
-      set net [stitch [serpentine $nearest] $net]
+      set net [stitch [serpentine $nearest] $net 0]
     }
     $pin connect $net
     utl::report "Scan chain [string range $port 8 end-1] (clk): [llength $nearest] flip-flops\

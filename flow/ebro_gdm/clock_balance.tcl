@@ -113,12 +113,19 @@ proc delay_cell { gap } {
 # ----------------------------------------------------------------------------
 
 # Delay cells in front of a group of clock pins, one a round, until the
-# group is within half a buffer of its aim
+# group is within half a buffer of its aim. A delay cell never drives the
+# pins itself: a buffer follows it, because a dlygate4sd1_1 that drove six
+# registers gave them 262 ps of clock slew at the typical corner, against
+# sign-off's 150 ps (run route-ebro_gdm-10).
 proc delay_pins { groups aims {clock clk} } {
   for { set round 0 } { $round < 8 } { incr round } {
     set added 0
     foreach {name pins} $groups {
-      set cell [delay_cell [expr {[dict get $aims $name] - [pin_arrival [lindex $pins 0] $clock]}]]
+      set gap [expr {[dict get $aims $name] - [pin_arrival [lindex $pins 0] $clock]}]
+      set cell [delay_cell [expr {$gap - 0.18}]]
+      if { ![string match sg13g2_dlygate* $cell] } {
+        set cell [delay_cell $gap]
+      }
       if { $cell == "" } {
         continue
       }
@@ -134,6 +141,11 @@ proc delay_pins { groups aims {clock clk} } {
       set buffer [insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
                     -buffer_name clock_leaf_delay -net_name clk_leaf_delay]
       set_dont_touch $buffer
+      if { [string match sg13g2_dlygate* $cell] } {
+        set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins -location $location \
+                      -buffer_name clock_leaf_delay -net_name clk_leaf_delay]
+        set_dont_touch $buffer
+      }
       incr added
     }
     if { $added == 0 } {

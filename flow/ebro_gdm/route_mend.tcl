@@ -54,6 +54,54 @@ proc move_drivers { nets } {
   return $moved
 }
 
+# ----------------------------------------------------------------------------
+# Late repair on the extracted routes
+# ----------------------------------------------------------------------------
+
+# Detailed routing moved a few nets far enough from their global routes
+# that input hold on the register port (reg_wdata[30], -0.017 ns at the
+# fast corner) and the capacitance of two repair buffers (338 fF against
+# 300) missed at sign-off, while the global-route repair had met them
+# (route-ebro_gdm-12). The routes are extracted, both are repaired once
+# more, and every net of a new, moved or resized cell is routed again.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+global_route -start_incremental
+repair_design
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
+detailed_placement
+
+set touched {}
+foreach inst [$block getInsts] {
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if { ![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne $now } {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} } {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+dict for {name net} $touched {
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::report "Late repair: [dict size $touched] nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $report -droute_end_iter 64
+
+# ----------------------------------------------------------------------------
+# Markers
+# ----------------------------------------------------------------------------
+
 # Up to three rounds, since a net routed again can meet another abstract.
 # The second round moves the drivers of the nets that still have markers.
 for { set round 0 } { $round < 3 } { incr round } {
