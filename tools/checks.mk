@@ -43,7 +43,7 @@ CORE_CHAIN_REPORT := build/gdm_core/flow/results/ihp-sg13g2/gdm_core/base/scan_c
 TOP_CHAIN_REPORT  := build/ebro_gdm/flow/results/ihp-sg13g2/ebro_gdm/base/scan_chains.txt
 
 OWN_CHECKS := own-flat-timing own-clock-tree own-clock-rule own-current-density \
-              own-tm2-spacing own-scan-shift
+              own-joined-grid own-tm2-spacing own-scan-shift own-utilization
 
 # ============================================================================
 # All checks
@@ -104,17 +104,106 @@ own-clock-tree: $(CORE_VIEWS)
 	done; \
 	exit $$status
 
-CLOCK_RULE_DEF ?= $(TOP_SIGNOFF)/layout/final.def
+# Width and spacing of every routed segment of the trunk and branches, or
+# of the nets in CLOCK_RULE_NETS. The tapers are listed in the log and in
+# the table of segments.
+CLOCK_RULE_DEF  ?= $(TOP_SIGNOFF)/layout/final.def
+CLOCK_RULE_NETS ?=
 
 .PHONY: own-clock-rule
 own-clock-rule: $(TOP_VIEWS)
 	@mkdir -p $(OWN_DIR)/clock
 	@. $(TOP_VIEWS); \
 	DEF_FILE=$(CLOCK_RULE_DEF) LEF_FILES="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" \
+	CLOCK_RULE_NETS="$(CLOCK_RULE_NETS)" REPORT_FILE=$(OWN_DIR)/clock/rule.segments.tsv \
 	  timeout $(OWN_WALL_S) $(LAYPNR) -no_init -exit scripts/clock_rule.tcl \
 	  > $(OWN_DIR)/clock/rule.log 2>&1; status=$$?; \
-	grep -v '^\[INFO\|^read \|^generated-by' $(OWN_DIR)/clock/rule.log; \
+	grep -v '^\[INFO\|^read \|^generated-by\|^TAPER' $(OWN_DIR)/clock/rule.log; \
+	grep -q '^clock rule: PASS' $(OWN_DIR)/clock/rule.log || status=1; \
 	exit $$status
+
+# The top level's own tree root, which the tree builder routes at the
+# default width. This target must fail.
+.PHONY: own-clock-rule-bad
+own-clock-rule-bad:
+	@$(MAKE) --no-print-directory own-clock-rule OWN_DIR=$(CASES_DIR)/clock-rule-bad \
+	  CLOCK_RULE_NETS="clock_tree_root_out rst_n"
+
+# ============================================================================
+# Utilization and channels
+# ============================================================================
+# The partition's cell area over its free rows, 52% within the 2 points of
+# the floorplan's band at the end of the flow, and the channels between the
+# top level's partitions
+UTIL_CORE_DEF      ?= $(CORE_SIGNOFF)/layout/final.def
+UTIL_TOP_DEF       ?= $(TOP_SIGNOFF)/layout/final.def
+UTILIZATION_TARGET ?= 52
+UTILIZATION_BAND   ?= 2
+CHANNEL_LIMIT      ?= 25
+UTIL_CASE_DEF      := tests/cases/utilization_case.def
+
+.PHONY: own-utilization
+own-utilization: $(CORE_VIEWS) $(TOP_VIEWS)
+	@mkdir -p $(OWN_DIR)/utilization
+	@status=0; \
+	. $(CORE_VIEWS); \
+	DEF_FILE=$(UTIL_CORE_DEF) LEF_FILES="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" \
+	UTILIZATION_TARGET=$(UTILIZATION_TARGET) UTILIZATION_BAND=$(UTILIZATION_BAND) CHANNEL_LIMIT= \
+	  timeout $(OWN_WALL_S) $(LAYPNR) -no_init -exit scripts/utilization.tcl \
+	  > $(OWN_DIR)/utilization/gdm_core.log 2>&1 || status=1; \
+	. $(TOP_VIEWS); \
+	DEF_FILE=$(UTIL_TOP_DEF) LEF_FILES="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" \
+	CHANNEL_LIMIT=$(CHANNEL_LIMIT) PARTITION=gdm_core UTILIZATION_TARGET= \
+	  timeout $(OWN_WALL_S) $(LAYPNR) -no_init -exit scripts/utilization.tcl \
+	  > $(OWN_DIR)/utilization/ebro_gdm.log 2>&1 || status=1; \
+	for level in gdm_core ebro_gdm; do \
+	  log=$(OWN_DIR)/utilization/$$level.log; \
+	  grep -v '^\[INFO\|^read \|^generated-by' $$log; \
+	  grep -q ': PASS$$' $$log || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "utilization and channels: FAIL"; exit 1; fi; echo "utilization and channels: PASS"
+
+# A crowded row and four stand-in partitions 40 um apart. This target must
+# fail.
+.PHONY: own-utilization-bad
+own-utilization-bad: $(TOP_VIEWS)
+	@mkdir -p $(CASES_DIR)/utilization
+	@. $(TOP_VIEWS); \
+	DEF_FILE=$(UTIL_CASE_DEF) LEF_FILES="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" \
+	UTILIZATION_TARGET=$(UTILIZATION_TARGET) UTILIZATION_BAND=$(UTILIZATION_BAND) \
+	CHANNEL_LIMIT=$(CHANNEL_LIMIT) PARTITION=RM_IHPSG13_1P_256x64_c2_bm_bist \
+	  timeout $(OWN_WALL_S) $(LAYPNR) -no_init -exit scripts/utilization.tcl \
+	  > $(CASES_DIR)/utilization/case.log 2>&1; status=$$?; \
+	grep -v '^\[INFO\|^read \|^generated-by' $(CASES_DIR)/utilization/case.log; \
+	grep -q ': PASS$$' $(CASES_DIR)/utilization/case.log || status=1; \
+	exit $$status
+
+# ============================================================================
+# Cell counts
+# ============================================================================
+# A report, not a check: placed cells of each level by kind against the
+# synthesized netlist, and the whole design's total
+CELLS_CORE_ODB     ?= $(GDM_CORE_RESULTS)/6_final.odb
+CELLS_TOP_ODB      ?= $(EBRO_GDM_RESULTS)/6_final.odb
+CELLS_CORE_NETLIST ?= $(CORE_SYNTH)/gdm_core.v
+CELLS_TOP_NETLIST  ?= $(TOP_SYNTH)/ebro_gdm.v
+
+.PHONY: cell-counts
+cell-counts:
+	@mkdir -p $(OWN_DIR)/cells
+	@ODB_FILE=$(CELLS_CORE_ODB) NETLIST_FILE=$(CELLS_CORE_NETLIST) \
+	REPORT_FILE=$(OWN_DIR)/cells/gdm_core.rpt \
+	  timeout $(OWN_WALL_S) $(LAYPNR) -no_init -exit scripts/cell_counts.tcl \
+	  > $(OWN_DIR)/cells/gdm_core.log 2>&1 \
+	  || { grep -h 'FAIL\|rror' $(OWN_DIR)/cells/gdm_core.log; exit 1; }
+	@ODB_FILE=$(CELLS_TOP_ODB) NETLIST_FILE=$(CELLS_TOP_NETLIST) \
+	REPORT_FILE=$(OWN_DIR)/cells/ebro_gdm.rpt PARTITION_REPORT=$(OWN_DIR)/cells/gdm_core.rpt \
+	  timeout $(OWN_WALL_S) $(LAYPNR) -no_init -exit scripts/cell_counts.tcl \
+	  > $(OWN_DIR)/cells/ebro_gdm.log 2>&1 \
+	  || { grep -h 'FAIL\|rror' $(OWN_DIR)/cells/ebro_gdm.log; exit 1; }
+	@for level in gdm_core ebro_gdm; do sed '/^placed cells by kind/,$$d' $(OWN_DIR)/cells/$$level.rpt; done
+	@grep -h '^cell counts' $(OWN_DIR)/cells/*.log || true
+	@echo "cell counts in $(OWN_DIR)/cells"
 
 # ============================================================================
 # Current density
@@ -148,6 +237,52 @@ own-current-density-gdm_core: $(CORE_VIEWS)
 
 own-current-density-ebro_gdm: $(TOP_VIEWS)
 	$(call own_current_density,ebro_gdm,$(TOP_SIGNOFF),$(TOP_VIEWS))
+
+# ============================================================================
+# Joined supply grid
+# ============================================================================
+# Both levels' supply networks solved as one, fed at the ten taps, with the
+# sign-off's power runs. The layouts default to those that the power runs
+# were made on; the flow's DEF or database can stand in for either.
+JOINED_DIR         ?= $(OWN_DIR)/joined
+JOINED_TOP_LAYOUT  ?= $(TOP_SIGNOFF)/layout/final.def
+JOINED_CORE_LAYOUT ?= $(CORE_SIGNOFF)/layout/final.def
+JOINED_TOP_POWER   ?= $(TOP_SIGNOFF)/power/instances.tsv
+JOINED_CORE_POWER  ?= $(CORE_SIGNOFF)/power/instances.tsv
+JOINED_CONFIG      ?= signoff/ebro_gdm.toml
+JOINED_SCALE       ?= 1
+JOINED_CUT         ?=
+
+# joined_network LEVEL, layout, views
+define joined_network
+@mkdir -p $(JOINED_DIR)
+@. $(3); \
+LAYOUT_FILE=$(2) LEF_FILES="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" NETWORK_FILE=$(JOINED_DIR)/$(1).network.tsv \
+  timeout $(OWN_WALL_S) $(LAYPNR) -no_init -exit scripts/supply_network.tcl \
+  > $(JOINED_DIR)/$(1).network.log 2>&1 && grep -h '^supply network' $(JOINED_DIR)/$(1).network.log \
+  || { grep -h 'FAIL\|rror' $(JOINED_DIR)/$(1).network.log; echo "joined supply grid: FAIL, no network of $(1)"; exit 1; }
+endef
+
+.PHONY: own-joined-grid
+own-joined-grid: $(CORE_VIEWS) $(TOP_VIEWS)
+	@python3 -c 'import scipy.sparse' 2>/dev/null \
+	  || { echo "joined supply grid: FAIL, scipy is not installed (python3 -m pip install scipy)"; exit 1; }
+	$(call joined_network,gdm_core,$(JOINED_CORE_LAYOUT),$(CORE_VIEWS))
+	$(call joined_network,ebro_gdm,$(JOINED_TOP_LAYOUT),$(TOP_VIEWS))
+	@. $(TOP_VIEWS); \
+	OMP_NUM_THREADS=$(THREADS) OPENBLAS_NUM_THREADS=$(THREADS) \
+	  timeout $(OWN_WALL_S) python3 scripts/joined_grid.py --lef $$TECH_LEF --config $(JOINED_CONFIG) \
+	  --top-network $(JOINED_DIR)/ebro_gdm.network.tsv --core-network $(JOINED_DIR)/gdm_core.network.tsv \
+	  --top-power $(JOINED_TOP_POWER) --core-power $(JOINED_CORE_POWER) \
+	  --top-ir $(TOP_SIGNOFF)/ir --core-ir $(CORE_SIGNOFF)/ir \
+	  --scale $(JOINED_SCALE) $(if $(JOINED_CUT),--cut $(JOINED_CUT)) --compare --bist \
+	  --items $(JOINED_DIR) --report $(JOINED_DIR)/joined_grid.rpt
+
+# The partition u_core1 fed on VSS through its easternmost strap alone
+.PHONY: own-joined-grid-bad
+own-joined-grid-bad:
+	$(MAKE) --no-print-directory own-joined-grid JOINED_DIR=$(CASES_DIR)/joined-grid \
+	  JOINED_CUT=tests/cases/joined_grid/crossings_cut.txt
 
 # ============================================================================
 # TopMetal2 spacing
@@ -234,15 +369,26 @@ own-checks-cases: $(CORE_VIEWS) $(TOP_VIEWS)
 	  CLOCK_SDC=tests/cases/ebro_gdm_late_clock.sdc)
 	@mkdir -p $(CASES_DIR)
 	sed 's/+ NONDEFAULTRULE [^ ;]*//' $(TOP_SIGNOFF)/layout/final.def > $(CASES_DIR)/no_rule.def
-	$(call expect_failure,clock-rule,has no non-default rule, \
+	$(call expect_failure,clock-rule,width 0.200 below 0.400, \
 	  $(MAKE) --no-print-directory own-clock-rule OWN_DIR=$(CASES_DIR)/clock-rule \
 	  CLOCK_RULE_DEF=$(CASES_DIR)/no_rule.def)
+	$(call expect_failure,clock-rule-bad,width 0.200 below 0.400, \
+	  $(MAKE) --no-print-directory own-clock-rule-bad)
+	$(call expect_failure,utilization,FAIL utilization\|FAIL channel, \
+	  $(MAKE) --no-print-directory own-utilization-bad)
 	$(call expect_failure,current-over,items over, \
 	  . $(CORE_VIEWS) && python3 scripts/current_density.py --lef $$TECH_LEF \
 	  --shapes tests/cases/current_density/shapes.tsv --level case tests/cases/current_density/over)
 	$(call expect_failure,current-unreadable,cannot read, \
 	  . $(CORE_VIEWS) && python3 scripts/current_density.py --lef $$TECH_LEF \
 	  --shapes tests/cases/current_density/shapes.tsv --level case tests/cases/current_density/unreadable)
+	$(call expect_failure,joined-grid-cut,FAIL VSS: static drop, \
+	  $(MAKE) --no-print-directory own-joined-grid-bad)
+	$(call expect_failure,joined-grid-unreadable,cannot read, \
+	  . $(TOP_VIEWS) && python3 scripts/joined_grid.py --lef $$TECH_LEF --config $(JOINED_CONFIG) \
+	  --top-network tests/cases/joined_grid/unreadable.tsv --core-network tests/cases/joined_grid/unreadable.tsv \
+	  --top-power $(JOINED_TOP_POWER) --core-power $(JOINED_CORE_POWER) \
+	  --top-ir $(TOP_SIGNOFF)/ir --core-ir $(CORE_SIGNOFF)/ir)
 	$(PYTHON_EXE) tests/cases/tm2_spacing_case.py $(CASES_DIR)/tm2_spacing.gds
 	$(call expect_failure,tm2-spacing,violation at, \
 	  $(PYTHON_EXE) scripts/tm2_spacing.py $(CASES_DIR)/tm2_spacing.gds)
