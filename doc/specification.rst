@@ -880,22 +880,42 @@ flat timing             setup and hold across the partition boundary,   no negat
                         from both levels' netlists and parasitics, at
                         the slow and fast corners
 clock tree              insertion delay and skew over all registers of  5.1 ns, 0.7 ns, about 1.1
-                        all levels, and the lead of every SRAM clock    ns
-                        pin, at the slow and fast corners
-clock rule              the non-default rule on the trunk and branches  double width and spacing
-current density         every wire and via of both levels, on the       48% of DCCURRENTDENSITY at
-                        grids solved as one network                     the peak
+                        all levels, the lead of every SRAM clock pin,   ns, 300 ps
+                        and the port registers against the mean of
+                        both levels (section 7.2)
+clock rule              width and spacing of every routed segment of    twice the layer's minimum
+                        the trunk and branches, pin tapers listed       width and spacing
+                        apart
+joined grid             static IR drop and current density of every     1.6% and 48% of
+                        wire and via, on the top and partition grids    DCCURRENTDENSITY at the
+                        solved as one network per rail and fed at the   peak
+                        ten taps, at the peak and with each SRAM in
+                        turn under BIST
+current density         every supply wire and via of each level alone,  48% of DCCURRENTDENSITY at
+                        on the sign-off's own IR solution               the peak
 TopMetal2 spacing       wide TopMetal2 lines side by side               5 um beyond 50 um
-floorplan and scan      utilization, channel widths, keep-outs, pin     52%, 25 um, and the
-                        sides, macro orientation, chains, routing       floorplan's rules
-                        layers
+utilization             the partition's cell area over its free row     52% (50% to 54% at the
+                        area on the routed layout, and the channels     end of the flow), 25 um
+                        between partitions
+floorplan and scan      keep-outs, pin sides, macro orientation,        the floorplan's rules
+                        chains and routing layers of the placed
+                        partition (CI)
 scan shift simulation   a pattern shifted through every chain of the    every chain
                         final netlist
-reset simulation        four-state simulation after reset               no control output unknown
-BIST simulation         the full BIST on the final netlist              one macro at a time, no
-                                                                        fault
-BIST IR drop            static drop on the BIST run's activity          1.0% and 0.6%
+reset simulation        four-state simulation of the final netlists     no output unknown
+                        after reset
+BIST simulation         the short and the full BIST on the final        one macro at a time, no
+                        netlists, and injected faults                   fault on clean memory,
+                                                                        each fault found
 ======================  ==============================================  ==========================
+
+The port registers are measured as the port budgets count: each register
+at the midpoint of its early and late clock arrival under the constraints'
+derates, against the mean of that figure over the registers of both
+levels. The BIST case of the joined grid draws each SRAM's datasheet
+current for an access in every cycle (7.6 mA for a 512x64, 6.2 mA for a
+256x64) while every other instance keeps its current of the functional
+peak, which bounds the BIST run from above.
 
 ``make signoff`` rebuilds every level from a clean checkout to GDS and runs
 the command and these scripts. The design is signed off when one such run

@@ -104,12 +104,12 @@ grt-gdm_core-3  0.6, 0.45, 0.15   0.55, 0.4, 0.15   5         +1.098
 grt-gdm_core-4  0.6, 0.45, 0.15   0.6, 0.45, 0.1    3         +1.168
 grt-gdm_core-5  0.6, 0.45, 0.15   0.6, 0.45, 0.05   1         +1.206
 grt-gdm_core-6  0.6, 0.45, 0.05   0.6, 0.45, 0.05   3         +1.553
-grt-gdm_core-7  as run 6, with half-density       3         +1.509
-                blockages beside both corners
-grt-gdm_core-8  as run 6, with a region           4         +1.553
-                adjustment of 0.2 along the
-                column's edge
+grt-gdm_core-7  as run 6          as run 6          3         +1.509
+grt-gdm_core-8  as run 6          as run 6          4         +1.553
 ==============  ================  ================  ========  ========
+
+Run 7 added half-density blockages beside both corners of the SRAM column,
+and run 8 a region adjustment of 0.2 along the column's edge.
 
 Lower derating moved the count by a few edges either way but never to
 zero, and the same few gcells stayed over. The blockages changed nothing,
