@@ -52,6 +52,7 @@ FORCE:
 include tools/tools.mk
 include tools/checks.mk
 include tools/sim.mk
+include flow/handoff.mk
 
 .PHONY: synth synth-gdm_core synth-ebro_gdm
 synth: synth-gdm_core synth-ebro_gdm
@@ -107,4 +108,7 @@ help:
 	@echo "make own-checks       flat timing, clock tree and rule, current density, TopMetal2"
 	@echo "                      spacing and scan shift of both levels, after the sign-off"
 	@echo "make own-checks-cases the same checks on their failing inputs, each of which must fail"
+	@echo "make views            the partition abstract and each mode's SDC into views/"
+	@echo "make handoff          build/handoff from both sign-off runs, with MANIFEST.tsv"
+	@echo "make handoff-cases    the hand-off's own checks on failing inputs"
 	@echo "THREADS=$(THREADS) cores for every tool"

@@ -82,6 +82,14 @@ gds  = "$core_views/gdm_core.gds"
 lib  = { slow = "$core_views/gdm_core_slow.lib", typical = "$core_views/gdm_core_typ.lib", fast = "$core_views/gdm_core_fast.lib" }
 
 # ============================================================================
+# Committed views
+# ============================================================================
+# The standalone SDC of each mode, as make views writes them from this layout
+[[rebuilt]]
+committed = "views/ebro_gdm.*.sdc"
+built     = "build/views/ebro_gdm.*.sdc"
+
+# ============================================================================
 # Crossings
 # ============================================================================
 # Resets, released through the synchronizers in their own domain

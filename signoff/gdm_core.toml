@@ -87,6 +87,19 @@ names  = ["test_mode"]
 reason = "kept for the partition's port list and pin plan; no logic of the partition depends on test mode"
 
 # ============================================================================
+# Committed views
+# ============================================================================
+# The abstract that the top is routed with and the standalone SDC of each
+# mode, as make views writes them from this layout
+[[rebuilt]]
+committed = "views/gdm_core.lef"
+built     = "build/views/gdm_core.lef"
+
+[[rebuilt]]
+committed = "views/gdm_core.*.sdc"
+built     = "build/views/gdm_core.*.sdc"
+
+# ============================================================================
 # Power
 # ============================================================================
 [power]
