@@ -90,6 +90,14 @@ committed = "views/ebro_gdm.*.sdc"
 built     = "build/views/ebro_gdm.*.sdc"
 
 # ============================================================================
+# Simulation
+# ============================================================================
+# The testbench's SRAM model stands in for the kit's in every simulation. It
+# behaves as the kit's model and takes the faults of the BIST fault run.
+[sim]
+models = ["tb/gdm_sram_model.sv", "tb/gdm_sram_512x64_model.sv", "tb/gdm_sram_256x64_model.sv"]
+
+# ============================================================================
 # Crossings
 # ============================================================================
 # Resets, released through the synchronizers in their own domain

@@ -68,6 +68,14 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 # ============================================================================
+# Simulation
+# ============================================================================
+# The testbench's SRAM model stands in for the kit's in every simulation. It
+# behaves as the kit's model and takes the faults of the BIST fault run.
+[sim]
+models = ["tb/gdm_sram_model.sv", "tb/gdm_sram_512x64_model.sv", "tb/gdm_sram_256x64_model.sv"]
+
+# ============================================================================
 # Scan
 # ============================================================================
 [[inserted]]
