@@ -927,8 +927,8 @@ miss stands in ``signoff/pending`` with its figure.
 
 The RTL is frozen at commit 2eb44be, with 14 CORDIC iterations. The die
 outlines that 52% standard-cell utilization in the partitions gives are
-listed in the following table. They are goals on ``die_area_um2`` of each
-level's sign-off configuration.
+listed in the following table. They stand as goals on ``die_area_um2`` in
+the locked limits of each level.
 
 ==============  ==============  ===============  ==================
 Level           Width (um)      Height (um)      Area (um2)
@@ -936,3 +936,22 @@ Level           Width (um)      Height (um)      Area (um2)
 ``gdm_core``    1,391.04        733.32           1,020,078
 ``ebro_gdm``    2,907.36        1,818.18         5,286,104
 ==============  ==============  ===============  ==================
+
+One change was made to the RTL after the freeze, for the reason given in
+the following table.
+
+========================  ====================================================
+Change                    Reason
+========================  ====================================================
+``gdm_reg_port``: a core  The bench's ``+test=resets`` set ``rst_n`` just after
+reset that ends a         the register port took an access and released it
+request also lowers the   before the host dropped ``reg_req``. The request
+request level at once     level stayed high until then, and the core side,
+(it fell only once the    whose request synchronizer resets to 0, took that
+host dropped ``reg_req``) level for a new request after the release. The
+                          ended access was carried out against the reset
+                          register file (a read left ``CORE_ADDR`` at 1, and
+                          a write landed in bin 0 of core 0). Section 6.2
+                          states that such a request is ended and never
+                          carried out.
+========================  ====================================================

@@ -97,10 +97,13 @@ module gdm_reg_port (
           end
         end
 
-        // a core reset ends the request with read data 0
+        // A core reset ends the request with read data 0. The request level
+        // falls at once, while the core side is still in reset, so that the
+        // core side never takes the ended request for a new one.
         BUSY: begin
           if (!reg_core_rst_n) begin
             host_state <= ACKED;
+            request    <= 1'b0;
             reg_ack    <= 1'b1;
             reg_rdata  <= '0;
           end else if (reply_seen) begin
