@@ -85,10 +85,13 @@ ci:
 # ============================================================================
 # The partition first, since the top reads its views and its verdict. The
 # flow's make include adds the layouts of both levels to SIGNOFF_BUILD.
+# SIGNOFF_FLAGS passes --record or --release to both runs.
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff
 signoff: $(SIGNOFF_BUILD)
-	$(SIGNOFF) run signoff/gdm_core.toml -j $(THREADS)
-	$(SIGNOFF) run signoff/ebro_gdm.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/gdm_core.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/ebro_gdm.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory own-checks
 
 # ============================================================================
