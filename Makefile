@@ -93,6 +93,7 @@ signoff: $(SIGNOFF_BUILD)
 	$(SIGNOFF) run signoff/gdm_core.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/ebro_gdm.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory test-proofs
 
 # ============================================================================
 # Help
