@@ -8,6 +8,22 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 
+# The tree builder reached the far west end of the spine through ten
+# sg13g2_buf_1 stages, whose delay grew by 0.55 ns from the global routes
+# to sign-off's maximum RC, so that leaf lay 0.49 ns after the mean of both
+# levels and 5.24 ns after the clock port (run route-ebro_gdm-14). Its
+# buffers of drive 1 and 2 become drive 4. A buffer list for the tree
+# builder made the whole tree deeper instead (6.1 ns of insertion).
+set resized 0
+foreach inst [$block getInsts] {
+  if { [string match clkbuf_* [$inst getName]] &&
+       [[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2} } {
+    replace_cell [$inst getName] sg13g2_buf_4
+    incr resized
+  }
+}
+utl::report "Clock balance: $resized tree buffers of drive 1 and 2 resized to drive 4"
+
 # The tree is balanced on global routes, because the estimate from the
 # placement left the far ends of the spine about 0.4 ns later once routed
 lassign $::env(ROUTING_LAYERS) ::env(MIN_ROUTING_LAYER) ::env(MAX_ROUTING_LAYER)
@@ -79,7 +95,7 @@ set ::top_shift 0.15
 # both levels (run signoff-ebro_gdm-3). The partitions, which hold four
 # fifths of the registers, therefore aim 0.25 ns behind the top level's
 # mean, which draws the mean of both levels towards those leaves.
-set ::partition_shift 0.25
+set ::partition_shift 0.40
 
 proc report_balance {} {
   set sum 0.0
