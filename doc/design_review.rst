@@ -41,11 +41,11 @@ L4      A register-started BIST lands beside  serious    BIST owns its macros fo
         A_BIST_EN guard rule, overwrites                 needs every core disabled and the design  CORE_DATA access during BIST)
         live history and loses configuration             drained, and CORE_DATA waits for the end
         writes.                                          of BIST (section 9.3).
-L5      At 71.4 pJ (512x64) and 58.3 pJ       minor      The engines run one after another, one    BIST simulation on the final
-        (256x64) an access, all 14 macros at             macro at a time, at most 7.6 mA (section  netlist, BIST IR drop script beside
-        once draw about 98 mA against about              9.3).                                     the ir check
-        23 mA for the SRAMs at the
-        functional peak.
+L5      At 71.4 pJ (512x64) and 58.3 pJ       minor      The engines run one after another, one    make proof-bist (short and full BIST
+        (256x64) an access, all 14 macros at             macro at a time, at most 7.6 mA (section  on the final netlists, one macro at
+        once draw about 98 mA against about              9.3).                                     a time), joined grid with each SRAM
+        23 mA for the SRAMs at the                                                                 in turn at its datasheet current
+        functional peak.                                                                           (a bound, make own-joined-grid)
 O1      Grating g+1's history reads           minor      Covered by the fix of L1. The read is     +test=workload (every grating's
         overwrite the capture register                   issued a fixed number of cycles before    tracked phase compared exactly)
         before grating g's words are used.               each result.
@@ -73,8 +73,8 @@ B2      Output flops at 4.2 ns of insertion   rejected   Port budgets count from
         output budget, and the inputs need               insertion delay is not part of a port
         about 950 hold cells.                            path. The port registers sit within 300
                                                          ps of that mean (section 7.2).
-B4      A 1,500 x 790 um partition at 52%     minor      The outline is derived from cell area     floorplan and scan script on the
-        needs 22.4 um2 a cell, and real                  (scan flip-flops at 63.5 um2,             routed partition (utilization)
+B4      A 1,500 x 790 um partition at 52%     minor      The outline is derived from cell area     utilization script on the routed
+        needs 22.4 um2 a cell, and real                  (scan flip-flops at 63.5 um2,             partition (make own-utilization)
         mixes of 9 to 12 um2 give 40 to 46%.             combinational area, 15% for tree and
                                                          repair) and again at the first
                                                          synthesis.
@@ -93,9 +93,9 @@ Case    Failing case                          Severity   Fix or reason for none 
         its history from the wrong gratings.             joins (Ebro-GDM interface, section 3),    +test=history (seed flags of the
                                                          and enabling a core clears its            first frames)
                                                          history-valid flags.
-2       Electromigration sign-off misses the  serious    Planned. The top and partition grids are  current density script on the joined
-        die current that flows through the               solved as one network (section 8.3).      grids (not run yet)
-        partitions' TopMetal1 straps.                    Open until that run exists.
+2       Electromigration sign-off misses the  serious    The top and partition grids are solved    joined grid script (make
+        die current that flows through the               as one network per rail, fed at the ten   own-joined-grid) on the release
+        partitions' TopMetal1 straps.                    taps (section 8.3).                       sign-off runs
 3       One false TLAST on one core           serious    Tags are issued in the top level by the   +test=framing (early and missing
         misaligns its sweep tag for good.                join rule of Ebro-GDM interface, section  TLAST on one core, then whole
                                                          3.                                        frames)
@@ -108,7 +108,12 @@ Case    Failing case                          Severity   Fix or reason for none 
                                                          (section 6.2).
 ======  ====================================  =========  ========================================  ====================================
 
-Case 2 stays open until the current-density script has run on the joined
-grids of both levels. Bench runs are named by their plusargs, sign-off
-checks by their names in the ``signoff`` command, and the project's own
-scripts as in *Ebro-GDM design specification*, section 10.2.
+The bench's ``+test=resets`` later found a case next to case 5: an access
+ended by ``rst_n`` was carried out after the release, because its request
+level stayed high until the host dropped ``reg_req``. The register port now
+lowers the level at once, as given in *Ebro-GDM design specification*,
+section 11.
+
+Bench runs are named by their plusargs, sign-off checks by their names in
+the ``signoff`` command, and the project's own scripts as in *Ebro-GDM
+design specification*, section 10.2.

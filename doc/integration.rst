@@ -22,30 +22,41 @@ design specification*.
 2. Hand-off views
 =================
 
-The views of the following table are built by ``make`` from the final
-databases of both levels.
+The views are built by ``make handoff`` into ``build/handoff`` from the
+signed-off runs of both levels, and ``MANIFEST.tsv`` gives each file with
+its level, its sign-off run, the commit and its checksum. The target fails
+where a layout differs from the one that its sign-off judged. The views
+are given in the following table.
 
 ==========  ==================================================  ================================
 View        Contents                                            Corners or modes
 ==========  ==================================================  ================================
 GDS         the merged layout of the top level, with the four   one
-            partitions and the 14 SRAMs
-LEF         the abstract of the block: outline, pins, supply    one
-            taps and obstructions
-Liberty     timing of the block's ports, with the clock         slow_1p08V_125C, typ_1p20V_25C,
+            partitions and the 14 SRAMs, and the partition's
+            own
+LEF         the abstract of ``ebro_gdm``, and the partition     one
+            abstract that the top level was routed with
+Liberty     timing of each level's ports, with the clock        slow_1p08V_125C, typ_1p20V_25C,
             latency to the port registers                       fast_1p32V_m40C
-netlist     the final netlists of ``ebro_gdm`` and              one for each level
-            ``gdm_core``, with scan
+netlist     the final netlists of ``ebro_gdm`` (with the        one for each level
+            partitions as ``gdm_core`` instances) and
+            ``gdm_core``, with scan, fill cells listed apart
 SPEF        parasitics of the final layout of each level        maximum RC (slow), nominal
                                                                 (typical), minimum RC (fast)
-SDC         the block's constraints                             ``func``, ``scan_shift``,
-                                                                ``scan_capture``, ``mbist``
-reports     timing, IR drop and current density of both levels  as run
+SDC         one standalone file for each level and mode, with   ``func``, ``scan_shift``,
+            every clock, port delay, case value and exception   ``scan_capture``, ``mbist``
+            resolved
+reports     setup and hold of every mode and corner, flat       as run
+            timing through the hierarchy, static IR drop of
+            each level and of the joined grid, current density
+            of the joined grid, DRC and LVS
 ==========  ==================================================  ================================
 
-The block's supply straps use TopMetal2 over the whole die, so chip wiring
-does not cross the block. Signal pins are on TopMetal1 or below, at the
-edges given in section 3.
+The partition abstract and the SDC files also stand in ``views/`` of the
+repository, where sign-off holds them to the build. The block's supply
+straps use TopMetal2 over the whole die, so chip wiring does not cross the
+block. Signal pins are on Metal2 to Metal5, at the edges given in
+section 3.
 
 3. Ports and timing budgets
 ===========================
@@ -76,7 +87,8 @@ test          ``test_mode``, ``scan_en``,         ``clk``      south,    as the 
 ============  ==================================  ===========  ========  ======================  ==============
 
 The port registers sit within 300 ps of the mean register arrival, which is
-about 4.2 ns after the ``clk`` pin at the slow corner and at most 5.1 ns.
+about 4.5 ns after the ``clk`` pin at the slow corner (run
+signoff-ebro_gdm-4) and at most 5.1 ns.
 The chip's registers that face the block must be clocked at that mean
 arrival, which the Liberty views give as the latency of each port's clock.
 
@@ -99,21 +111,55 @@ at most 5.1 ns and the skew over all registers 0.7 ns, at the slow corner.
 
 In the scan modes both clocks come from the tester. Scan shift runs at
 20 MHz (50 ns) on both clocks, and scan capture and BIST at the functional
-periods.
+periods. The modes and their constraint files are given in the following
+table. The files of ``views/`` are standalone, and those of
+``constraints/`` select the mode through ``SIGNOFF_MODE``.
+
+================  ==================================================  ==================================
+Mode              Held inputs                                         SDC of the top level
+================  ==================================================  ==================================
+``func``          ``test_mode`` 0, ``scan_en`` 0, ``mbist_mode`` 0    ``views/ebro_gdm.func.sdc``
+``scan_shift``    ``test_mode`` 1, ``scan_en`` 1, ``mbist_mode`` 0    ``views/ebro_gdm.scan_shift.sdc``
+``scan_capture``  ``test_mode`` 1, ``scan_en`` 0, ``mbist_mode`` 0,   ``views/ebro_gdm.scan_capture.sdc``
+                  ``rst_n`` 1, ``reg_rst_n`` 1
+``mbist``         ``test_mode`` 0, ``scan_en`` 0, ``mbist_mode`` 1    ``views/ebro_gdm.mbist.sdc``
+================  ==================================================  ==================================
+
+The partition's files are ``views/gdm_core.MODE.sdc``.
 
 5. Supply
 =========
 
 Supply enters at five taps per rail on TopMetal2. VDD has three taps on the
 north edge and two on the south edge, and VSS the other way round,
-staggered. The taps and the straps behind them are given in the LEF and in
-*Ebro-GDM floorplan*. The chip's grid must reach every tap, and its wires
-and vias at the taps carry the block's whole current.
+staggered. Each tap is a 30 um pin on the block's 10 um TopMetal2 strap of
+its rail nearest the edge. The taps and their currents at the measured
+peak (the sustained run, 71.2 mW, run signoff-ebro_gdm-4), from the joined
+grid of both levels, are given in the following table.
 
-The block's own static IR drop is within 2% per rail at 1.25 times its peak
-power, which is 1.6% at the peak, from the taps down. The drop of the
-chip's grid up to the taps comes on top of it. The peak power is the
-figure of the block's sustained run in its power report.
+======  ======  ==================  ==========  ===========================
+Rail    Edge    Tap x (um)          Current     TopVia2 cuts needed at 1.25
+                                                x peak (per tap)
+======  ======  ==================  ==========  ===========================
+VDD     north   484.7               9.15 mA     2
+VDD     north   1,453.7             12.92 mA    3
+VDD     north   2,422.7             9.14 mA     2
+VDD     south   969.0               14.04 mA    3
+VDD     south   1,938.3             14.07 mA    3
+VSS     north   969.0               11.87 mA    3
+VSS     north   1,938.3             12.25 mA    3
+VSS     south   484.7               6.78 mA     2
+VSS     south   1,453.7             21.66 mA    5
+VSS     south   2,422.7             6.77 mA     2
+======  ======  ==================  ==========  ===========================
+
+The chip's grid must reach every tap with wires and vias sized for its
+current at 1.25 times the peak within 60% of the LEF's DC limit. On
+TopMetal2 (16 mA/um) the 21.66 mA tap needs about 2.9 um of strap width,
+and the block's own straps behind it are 10 um wide. The block's static IR
+drop from the taps down is 0.36% on VDD and 0.85% on VSS at the peak,
+against 1.6% (2% at 1.25 times the peak). The drop of the chip's grid up to
+the taps comes on top of it.
 
 6. Reset sequence
 =================
@@ -203,3 +249,86 @@ A reference can be rewritten while its core runs, and a new value is used
 from the next read of its word. To change a reference cleanly, the host
 disables the core, writes the reference, and enables the core again, which
 seeds every grating afresh.
+
+9. Placement of the partition
+=============================
+
+The partition ``gdm_core`` is placed only inside ``ebro_gdm``, which is
+delivered whole. Its abstract is the one that the top level was routed
+with. The rules that the top level follows, and that any reuse must keep,
+are the following.
+
+* The four instances stand in orientations R0 (``u_core1``, NW), MY
+  (``u_core2``, NE), MX (``u_core0``, SW) and R180 (``u_core3``, SE), with
+  their pin edges towards the spine. The outline is on whole rows
+  (3.78 um) and sites (0.48 um), so the pins stay on the routing tracks in
+  every orientation.
+* The partitions keep a 2 um halo, and the top level's rows next to a
+  partition's pin edge are removed, so that every Metal1 rail of the spine
+  meets a strap via.
+* The partition's supply pins are its TopMetal1 straps (2.8 um, 50.4 um
+  pitch). Every TopMetal2 strap that crosses them joins them with a
+  TopVia2 array.
+* ``clk`` reaches each partition on its pin nearest the central channel,
+  by branches of equal length from the root (*Ebro-GDM floorplan*,
+  section 2.5).
+
+10. Scan chains
+===============
+
+The scan chains of the final netlists are given in the following table.
+Each chain runs from ``scan_in[k]`` to ``scan_out[k]`` without inversion
+and ends on a flip-flop with a reset, so ``scan_out`` is known after
+reset. Chains 0 to 7 pass 28 flip-flops of the top level and then enter
+the partition at its ``scan_in`` pin. The load time is at 20 MHz.
+
+=====  ===========  ================================  =====  =========  ======  =========
+Chain  Clock        Order from ``scan_in``            Top    Partition  Total   Load (us)
+=====  ===========  ================================  =====  =========  ======  =========
+0      ``clk``      top, ``u_core0`` chain 0          28     1,165      1,193   59.7
+1      ``clk``      top, ``u_core0`` chain 1          28     1,165      1,193   59.7
+2      ``clk``      top, ``u_core1`` chain 0          28     1,165      1,193   59.7
+3      ``clk``      top, ``u_core1`` chain 1          28     1,165      1,193   59.7
+4      ``clk``      top, ``u_core2`` chain 0          28     1,165      1,193   59.7
+5      ``clk``      top, ``u_core2`` chain 1          28     1,165      1,193   59.7
+6      ``clk``      top, ``u_core3`` chain 0          28     1,165      1,193   59.7
+7      ``clk``      top, ``u_core3`` chain 1          28     1,165      1,193   59.7
+8      ``clk``      top                               1,191  --         1,191   59.6
+9      ``clk``      top                               1,191  --         1,191   59.6
+10     ``reg_clk``  top (register port)               83     --         83      4.2
+=====  ===========  ================================  =====  =========  ======  =========
+
+The chains hold all 12,009 scan flip-flops, 2,689 of the top level and
+2,330 in each partition. A pattern is shifted with ``test_mode`` and
+``scan_en`` high, and captured with ``scan_en`` low and both resets
+inactive. The BIST procedure is given in section 7.
+
+11. Known limitations
+=====================
+
+The limitations known at release 1.0 are given in the following table.
+
+====================================  ==========================================================
+Item                                  Figure or cause
+====================================  ==========================================================
+hold margin of the top level          +0.010 ns at the fast corner in sign-off, +0.029 ns in
+                                      flat timing (run signoff-ebro_gdm-4)
+clock insertion delay                 4.830 ns against 5.1 ns, over the far west leaves of the
+                                      spine
+joined grid                           a resistive model at the typical corner with the LEF's
+                                      resistances; via arrays as single resistors; the
+                                      partition's power run copied into all four partitions;
+                                      SRAM currents from Liberty, below the datasheet's
+BIST supply                           a bound (each SRAM in turn at its every-cycle current,
+                                      the rest at the functional peak), not a simulation
+gate-level simulation                 without timing, since no SDF is written
+DRC                                   the kit's extra rules and metal fill are not run on the
+                                      top level
+mutants                               three survivors at the top level: the request
+                                      synchronizer's first stage without reset, one cycle
+                                      between frames of the output skid buffer, and extra
+                                      clock edges at an idle reference SRAM
+flow stages                           a change of a hook script does not redo its stage in an
+                                      existing build folder, so its results must be cleared
+====================================  ==========================================================
+

@@ -71,7 +71,22 @@ route-ebro_gdm-4      ebro_gdm    GDS             +0.670    0         +0.134  0 
 route-ebro_gdm-5      ebro_gdm    GDS             --        --        --      0         0       --                     route-ebro_gdm.rst
 route-ebro_gdm-6      ebro_gdm    GDS             +1.134    0         +0.041  0         0       --                     route-ebro_gdm.rst
 route-ebro_gdm-7      ebro_gdm    GDS             +1.134    0         +0.041  0         --      321,350 + 186,361      route-ebro_gdm.rst
+route-ebro_gdm-8      ebro_gdm    GDS             --        --        --      0         1       --                     closure.rst
+route-ebro_gdm-9      ebro_gdm    GDS             --        --        --      0         0       --                     closure.rst
+route-ebro_gdm-10     ebro_gdm    GDS             --        --        --      0         0       --                     closure.rst
+route-ebro_gdm-11     ebro_gdm    GDS             +0.884    0         -0.004  0         0       --                     closure.rst
+final-gdm_core-2      gdm_core    GDS             +1.551    0         +0.081  --        0       --                     closure.rst
+route-ebro_gdm-12     ebro_gdm    GDS             +1.060    0         -0.017  0         0       --                     closure.rst
+route-ebro_gdm-13     ebro_gdm    GDS             +1.060    0         +0.019  0         0       --                     closure.rst
+route-ebro_gdm-14     ebro_gdm    GDS             +0.900    0         +0.038  0         0       --                     closure.rst
+route-ebro_gdm-15     ebro_gdm    GDS             --        --        --      0         0       --                     closure.rst
+route-ebro_gdm-16     ebro_gdm    GDS             --        --        --      0         0       --                     closure.rst
+route-ebro_gdm-17     ebro_gdm    GDS             +0.992    0         +0.010  0         0       --                     closure.rst
 signoff-ebro_gdm-1    ebro_gdm    sign-off        -1.094    --        -0.774  --        32      323,234 + 186,361      signoff-ebro_gdm.rst
 signoff-ebro_gdm-2    ebro_gdm    sign-off        +1.134    0         +0.041  --        12,288  321,350 + 186,361      signoff-ebro_gdm.rst
 signoff-ebro_gdm-3    ebro_gdm    sign-off        +1.134    0         +0.041  --        0       321,350 + 186,361      signoff-ebro_gdm.rst
+signoff-gdm_core-5    gdm_core    sign-off        +1.551    0         +0.081  --        0       293,711 + 393,385      release-1.0.rst
+signoff-ebro_gdm-4    ebro_gdm    sign-off        +0.992    0         +0.010  --        0       322,337 + 186,361      release-1.0.rst
+signoff-gdm_core-6    gdm_core    release         +1.551    0         +0.081  --        0       293,711 + 393,385      release-1.0.rst
+signoff-ebro_gdm-5    ebro_gdm    release         +0.992    0         +0.010  --        0       322,337 + 186,361      release-1.0.rst
 ====================  ==========  ==============  ========  ========  ======  ========  ======  =====================  ====================

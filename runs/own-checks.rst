@@ -177,3 +177,16 @@ level's analysis reaches them as the partition's pins. The clock rule
 checks that each trunk and branch net carries the rule and is routed, not
 the width of each routed segment, and the router tapers the wires at the
 pins.
+
+9. On the release sign-off
+==========================
+
+The own checks ran as part of ``make signoff`` from a clean checkout of
+commit 19a3c4c, on the files of runs signoff-gdm_core-5 and
+signoff-ebro_gdm-4, and all passed (``own checks passed``). The clock rule
+now measures the routed segments, the clock check counts the port
+registers as the port budgets do, and the joined grid and utilization
+checks were added. Their figures are given in *Release 1.0*, section 2.
+The misses of section 8 are closed: the port registers lie 0.210 ns from
+the mean (0.350 ns before), and the joined grid passes with a worst drop of
+0.851% on VSS and 27.0% of the current density limit.

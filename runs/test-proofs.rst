@@ -224,3 +224,29 @@ cells at once were not injected. BIST was not started during traffic,
 after a reset in mid-run, or while ``CORE_DATA`` accesses wait. Capture cycles of
 scan were not simulated. The reset run covers both resets together, not
 each alone.
+
+7. Release netlists
+===================
+
+``make test-proofs`` ran again as part of ``make signoff`` from a clean
+checkout of commit 19a3c4c, on the final netlists of runs
+signoff-gdm_core-5 and signoff-ebro_gdm-4, after the scan chains were
+made to end on flip-flops with a reset (*Closure rebuilds of both
+levels*, section 5). Every proof passed, as given in the following table.
+
+==========================  ==============================================  ========  ======
+Proof (make target)         Figure                                          Time (s)  Result
+==========================  ==============================================  ========  ======
+BIST, short setting         14 of 14 macros, ``mbist_done`` after 22,614    1.7       pass
+                            cycles, ``BIST_FAIL`` 0
+BIST, full setting          14 of 14 macros, ``BIST_FAIL`` 0                17.5      pass
+BIST, stuck read bits       14 runs, each fault in its own bit              1.9-2.5   pass
+BIST, faults in the arrays  3 stuck cells and 3 coupling pairs, each in     1.5-16.6  pass
+                            its own bit
+scan shift                  2 chains (partition), 11 chains and 12,009      0.3, 0.9  pass
+                            flip-flops (top level)
+reset (``proof-xcheck``)    200 cycles with every control output known,     0.2       pass
+                            ``scan_out`` included
+==========================  ==============================================  ========  ======
+
+The reset miss of section 4 is closed by the new chain ends.
