@@ -31,8 +31,8 @@ signoff-ebro_gdm-4  ebro_gdm    ``make signoff``, ``--record``  SIGNOFF PASS: 30
                                                                 lock, frozen, faults, record
 signoff-gdm_core-6  gdm_core    ``--release``, working          SIGNOFF PASS: 31 passed; not applicable:
                                 checkout                        frozen, levels, faults
-signoff-ebro_gdm-5  ebro_gdm    ``--release``, working          not finished when this record was written
-                                checkout
+signoff-ebro_gdm-5  ebro_gdm    ``--release``, working          SIGNOFF PASS: 32 passed; not applicable:
+                                checkout                        frozen, faults
 ==================  ==========  ==============================  ===========================================
 
 In the clean clone ``lock`` had no locked folder to compare with and was
