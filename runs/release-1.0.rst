@@ -85,7 +85,19 @@ No partition strap segment carries more than 1.60 mA (4.8% of its limit
 at 1.25 x), and no TopVia2 array more than 11.2 mA (9.3%), at the south
 VSS tap. The taps carry 6.8 to 21.7 mA each.
 
-3. README table against these runs
+3. Hand-off
+===========
+
+After the release runs, ``make own-checks`` passed again on their files
+in the working checkout (104 s), and ``make handoff`` built
+``build/handoff`` from them in 152 s. Its ``MANIFEST.tsv`` lists 113
+files: the GDS, LEF, netlists, Liberty (three corners), SPEF (three
+corners) and eight mode SDC files of both levels, and the timing, flat
+timing, IR drop, joined grid, DRC and LVS reports. Both runs are given
+with verdict PASS, and every SDC read back against its final netlist
+without a message.
+
+4. README table against these runs
 ==================================
 
 Every line of the README's table of targets was read against these runs.
@@ -96,7 +108,7 @@ outline, the throughput (2,048 a frame) and the latency (24 cycles, an RTL
 assertion that the bench runs) were read from the report and the bench.
 The port budgets are the sign-off's ``sdc`` check, which passed.
 
-4. Not checked
+5. Not checked
 ==============
 
 The gate-level simulations ran without timing, as no SDF was written. The
