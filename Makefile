@@ -115,6 +115,27 @@ signoff-layouts: $(SIGNOFF_BUILD)
 own-checks test-proofs: python-check
 
 # ============================================================================
+# Antenna probe
+# ============================================================================
+# The kit's antenna deck, made stricter, on both levels' final GDS
+# (scripts/antenna_probe.py). It is no part of the sign-off: the sign-off's
+# DRC runs the kit's antenna rules, and this probe looks for the nets that
+# cross a partition's edge, whose abstract has no antenna values. The bad
+# case must be marked. It takes about 5 min (partition) and 13 min (top
+# level) on four threads.
+PROBE_DIR ?= build/antenna-probe
+
+.PHONY: antenna-probe antenna-probe-bad
+antenna-probe: antenna-probe-bad
+	python3 scripts/antenna_probe.py build/gdm_core/final/gdm_core.gds gdm_core \
+	  --work $(PROBE_DIR)/gdm_core --threads $(THREADS)
+	python3 scripts/antenna_probe.py build/ebro_gdm/final/ebro_gdm.gds ebro_gdm \
+	  --work $(PROBE_DIR)/ebro_gdm --threads $(THREADS)
+
+antenna-probe-bad:
+	python3 scripts/antenna_probe.py --bad --work $(PROBE_DIR)/bad --threads 2
+
+# ============================================================================
 # Help
 # ============================================================================
 .PHONY: help
@@ -128,6 +149,7 @@ help:
 	@echo "make early            early sign-off of the constraints of both levels"
 	@echo "make bench            the testbench runs of both levels"
 	@echo "make ci               the checks of every landing (the README's test command)"
+	@echo "make antenna-probe    the stricter antenna deck on both final GDS (not sign-off)"
 	@echo "make signoff          layouts and the whole sign-off of both levels, then own-checks"
 	@echo "make own-checks       flat timing, clock tree and rule, current density, TopMetal2"
 	@echo "                      spacing and scan shift of both levels, after the sign-off"
