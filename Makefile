@@ -136,6 +136,35 @@ antenna-probe-bad:
 	python3 scripts/antenna_probe.py --bad --work $(PROBE_DIR)/bad --threads 2
 
 # ============================================================================
+# The kit's SRAMs in the merged GDS
+# ============================================================================
+# Stands in where the top level's DRC with the kit's extra rules checks the
+# kit's SRAMs inside the partitions' GDS rather than as black boxes
+# (signoff/pending): the SRAM cells of the merged GDS hold the kit's shapes,
+# and every marker of the off-grid pin rule of that run lies inside them.
+# Run after 'signoff run signoff/ebro_gdm_drc.toml --only drc --out
+# $(DRC_EXTRA_OUT)'. The bad cases must fail.
+PYTHON_EXE    ?= python3
+KIT_SRAM_GDS  := $(foreach sram,512x64 256x64,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_$(sram)_c2_bm_bist.gds)
+DRC_EXTRA_OUT ?= build/signoff-drc-extra-ebro_gdm
+KIT_MACRO_RULE = metal1_pin_Offgrid
+
+.PHONY: kit-macros kit-macros-bad
+kit-macros: kit-macros-bad
+	$(PYTHON_EXE) scripts/kit_macros.py build/ebro_gdm/final/ebro_gdm.gds --kit-gds $(KIT_SRAM_GDS) \
+	  --markers $(DRC_EXTRA_OUT)/drc/back.lyrdb --rule $(KIT_MACRO_RULE)
+
+kit-macros-bad:
+	@mkdir -p build/kit-macros
+	$(PYTHON_EXE) scripts/kit_macros_bad.py $(lastword $(KIT_SRAM_GDS)) build/kit-macros/bad
+	@if $(PYTHON_EXE) scripts/kit_macros.py build/kit-macros/bad/altered.gds \
+	    --kit-gds $(lastword $(KIT_SRAM_GDS)); then echo "kit-macros-bad: altered SRAM passed"; exit 1; fi
+	@if $(PYTHON_EXE) scripts/kit_macros.py build/kit-macros/bad/wrapped.gds \
+	    --kit-gds $(lastword $(KIT_SRAM_GDS)) --markers build/kit-macros/bad/outside.lyrdb \
+	    --rule $(KIT_MACRO_RULE); then echo "kit-macros-bad: marker outside passed"; exit 1; fi
+	@echo "kit-macros-bad: both bad cases failed as expected"
+
+# ============================================================================
 # Help
 # ============================================================================
 .PHONY: help
@@ -150,6 +179,7 @@ help:
 	@echo "make bench            the testbench runs of both levels"
 	@echo "make ci               the checks of every landing (the README's test command)"
 	@echo "make antenna-probe    the stricter antenna deck on both final GDS (not sign-off)"
+	@echo "make kit-macros       the kit's SRAMs of the merged GDS against the kit, after the extra DRC"
 	@echo "make signoff          layouts and the whole sign-off of both levels, then own-checks"
 	@echo "make own-checks       flat timing, clock tree and rule, current density, TopMetal2"
 	@echo "                      spacing and scan shift of both levels, after the sign-off"
