@@ -154,6 +154,18 @@ W7      The kit's flip-flop model checks      minor      The scan shift bench pu
 W8      No committed step installed the       minor      requirements.txt, make deps (CI too),     make signoff, make own-checks, make
         Python packages that make signoff                and a check that stops make signoff at    test-proofs (the package check)
         needs.                                           once when one is missing.
+W9      The kit's SRAM layout holds 256       minor      None in the design: the layout is the     make kit-macros (SRAM cells against
+        Metal1 pin shapes 1 nm off the 5 nm              kit's. The top level's extra-rule DRC     the kit's files, markers inside them);
+        grid in each macro, which the top                run stands in signoff/pending as a        run drc-ebro_gdm-2
+        level's extra-rule DRC marks inside              'tool:' row.
+        the partitions' GDS.
+W10     The merged GDS lacks the boundary     minor      None. No DRC or LVS rule reads the        make kit-macros (reported apart)
+        shape (layer 189/4) of both SRAM                 layer.
+        cells.
+W11     The stricter antenna probe's bad      minor      None: no marker on either level. The      make antenna-probe (bad case: a plate
+        case has no diode, so it shows that              stricter counting of a diode joined by    without diode)
+        the deck marks a plain antenna, not              a higher metal has no bad case of its
+        that its stricter counting applies.              own.
 ======  ====================================  =========  ========================================  ====================================
 
 Bench runs are named by their plusargs, sign-off checks by their names in

@@ -68,15 +68,75 @@ configuration ``signoff/ebro_gdm_drc.toml`` runs them::
 
     signoff run signoff/ebro_gdm_drc.toml --only drc --out build/signoff-drc-extra-ebro_gdm -j 1
 
-The run started on the released layout at 03:51 (run
-drc-ebro_gdm-1). With ``-j 1`` the sign-off runs the kit's maximal
-deck flat on one core, where ``-j 3`` splits it into six parts. After
-3 h 47 min of run time (up to 35 GB of memory) it had not ended when the
-time for this release ran out, so the top level's DRC with the extra rules
-is not recorded as passed. Two earlier starts with ``-j 3`` were stopped
-when the top level's layout changed, and ``-j 3`` took 28 GB, too much
-beside a whole sign-off of the top level. The top level's release run and
-whole runs passed the kit's main rules in ``drc``.
+The first run, drc-ebro_gdm-1, started on the released layout at 03:51.
+With ``-j 1`` the sign-off runs the kit's maximal deck flat on one core,
+where ``-j 3`` splits it into six parts. After 3 h 47 min of run time (up
+to 35 GB of memory) it had not ended when the time for release 1.1 ran
+out, and it was stopped with the session.
+
+The second run, drc-ebro_gdm-2, ran the same configuration with ``-j 3``
+on a machine with nothing else of weight running::
+
+    signoff run signoff/ebro_gdm_drc.toml --only drc --out build/signoff-drc-extra-ebro_gdm -j 3
+
+Its layout was rebuilt from an empty build folder by ``make
+signoff-layouts THREADS=12`` at commit 426034d, whose RTL, constraints and
+flow scripts are those of d8d6fc8 (later commits change only the CI's
+placed-partition checks, their tools note and the documents); the flow
+pins its tools to 8 threads. The GDS differs from the released file in its
+date records and was not compared with it shape by shape. The run took
+4 h 24 min (15,833 s in ``drc``) and up to 27.7 GB in one process. It ran
+862 rules. The extra rules ran in six parts of 47 min to 3 h 26 min each,
+every part with no marker, and the main rules in three tiled parts. The
+verdict was SIGNOFF FAIL, from one rule of the main deck's grid checks::
+
+    FAIL  drc          3 of 4 items passed, 15833 s
+            fail rule/metal1_pin_Offgrid: 12288 of '3.1 metal1_pin_Offgrid: metal1_pin
+            layer is Offgrid (All features are on a drawing grid of 5 nm)' at (2864.55,
+            1645.32) in ebro_gdm, ... and 12285 more
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+    SIGNOFF FAIL ebro_gdm-drc (not signed off): 0 passed; failed: drc; ...
+
+The items ``gds/wires`` and ``gds/cells`` (the GDS against the database)
+passed. The markers were traced in the merged GDS. Every one is a vertex of
+a 0.6 um square Metal1 pin shape (layer 8/2) 1 nm off the 5 nm grid, at x
+ending in .549 or .149 um. The shapes belong to the kit's own SRAM cell
+``RM_IHPSG13_1P_BLDRV``: the kit's GDS files of both SRAM sizes hold 256
+such shapes each (at x = 423.351 um in the 512x64 macro and 349.911 um in
+the 256x64 macro, in the macro's own frame). The 12 SRAMs of the four
+partitions give 12 x 256 x 4 = 12,288 vertices. The top level's own two
+SRAMs are black boxes in the run, as the note says. The partition's own
+runs with the extra rules (signoff-gdm_core-8 and -9) had no marker, since
+there its SRAMs are the kit's black boxes. The sign-off takes a macro of
+the project's own as a black box when it finds an earlier run in which
+drc and lvs passed on the same GDS file under ``build/signoff`` (sign-off
+command's help, "decks"), as a whole sign-off of the top level finds the
+partition's run. This run was made in a build folder rebuilt without the
+partition's sign-off, so it checked the partitions' GDS whole, and with it the kit's SRAMs inside
+them, which it does not take as the kit's there. It is therefore a
+stricter run than one with the partition as a black box: no rule marks any
+shape of the four partitions other than the kit's SRAM pins. A run with
+the partition's sign-off in place first was not made.
+
+No shape of the project's own layout breaks the rule, and the kit's SRAM
+layout is not the project's to change. The item stands in
+``signoff/pending`` as a row whose reason starts with 'tool:', and ``make
+kit-macros`` (``scripts/kit_macros.py``) stands in for the black boxes
+that the run did not make inside the partitions: it holds the flattened
+shapes of both SRAM macros in the merged GDS to the kit's GDS files on
+every drawn layer, and places every marker of the rule inside one of the
+14 SRAM instances. It
+passed on the layout of run drc-ebro_gdm-2 (``runs/kit-macros.log``): both
+macros equal on every drawn layer, 12,288 markers, all inside the kit's
+SRAMs. It failed as it must on an SRAM with one added Metal1 shape and on a
+report with a marker outside the SRAM (``make kit-macros-bad``). It found
+that the merged GDS lacks the macro boundary shape (layer 189/4) of both
+SRAM cells, which no DRC or LVS rule reads; the check reports this layer
+apart. The run was not repeated with the pending row in place, and its
+recorded verdict is SIGNOFF FAIL.
+
+The top level's release run and whole runs passed the kit's main rules in
+``drc``.
 
 3. Own checks and test proofs
 =============================
