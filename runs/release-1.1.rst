@@ -135,6 +135,24 @@ SRAM cells, which no DRC or LVS rule reads; the check reports this layer
 apart. The run was not repeated with the pending row in place, and its
 recorded verdict is SIGNOFF FAIL.
 
+A third run, drc-ebro_gdm-3, followed a whole sign-off of the partition on
+the same layout (run signoff-gdm_core-11, SIGNOFF PASS, 31 passed, its DRC
+with the extra rules in 1,021 s), so that the top level's DRC takes the
+partitions as black boxes::
+
+    signoff run signoff/gdm_core.toml -j 12
+    signoff run signoff/ebro_gdm_drc.toml --only drc --out build/signoff-drc-extra3-ebro_gdm -j 6
+
+It held about 1.5 GB a part, against up to 27.7 GB with the partitions
+checked whole. When this record was written its main-rule parts and three
+of its six extra-rule parts had ended, and the run had not. The part with
+the metal rules reported 5 markers of ``M2.d`` and 3 of ``M4.d`` (minimum
+metal area), all within 3 um inside a partition's outline, where the black
+box of a partition keeps only the metal near the rest of the layout. The
+same rules gave no marker in run drc-ebro_gdm-2 on the whole merged
+layout. These markers were not traced further, and the run's verdict is
+not recorded.
+
 The top level's release run and whole runs passed the kit's main rules in
 ``drc``.
 
