@@ -106,6 +106,7 @@ signoff-gdm_core-10   gdm_core    release         +1.335    0         +0.085  --
 signoff-ebro_gdm-10   ebro_gdm    release         +1.001    0         +0.031  --        0       331,538 + 186,361      release-1.1.rst
 drc-ebro_gdm-1        ebro_gdm    extra DRC       --        --        --      --        --      --                     release-1.1.rst
 drc-ebro_gdm-2        ebro_gdm    extra DRC       --        --        --      --        12,288  --                     release-1.1.rst
+signoff-gdm_core-11   gdm_core    sign-off        +1.335    0         +0.085  --        0       301,479 + 393,385      release-1.1.rst
 drc-ebro_gdm-3        ebro_gdm    extra DRC       --        --        --      --        --      --                     release-1.1.rst
 antenna-gdm_core-1    gdm_core    antenna probe   --        --        --      --        0       --                     antenna-probe.rst
 antenna-ebro_gdm-1    ebro_gdm    antenna probe   --        --        --      --        0       --                     antenna-probe.rst

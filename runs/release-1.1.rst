@@ -137,8 +137,10 @@ recorded verdict is SIGNOFF FAIL.
 
 A third run, drc-ebro_gdm-3, followed a whole sign-off of the partition on
 the same layout (run signoff-gdm_core-11, SIGNOFF PASS, 31 passed, its DRC
-with the extra rules in 1,021 s), so that the top level's DRC takes the
-partitions as black boxes::
+with the extra rules in 1,021 s, and ``record`` passed against the
+figures of ``runs/signoff.csv``: setup +1.335 ns, hold +0.085 ns, 15.70 mW,
+IR drop 0.046%), so that the top level's DRC takes the partitions as black
+boxes::
 
     signoff run signoff/gdm_core.toml -j 12
     signoff run signoff/ebro_gdm_drc.toml --only drc --out build/signoff-drc-extra3-ebro_gdm -j 6
