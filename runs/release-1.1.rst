@@ -146,9 +146,10 @@ boxes::
     signoff run signoff/ebro_gdm_drc.toml --only drc --out build/signoff-drc-extra3-ebro_gdm -j 6
 
 It held about 1.5 GB a part, against up to 27.7 GB with the partitions
-checked whole. When this record was written its main-rule parts and three
-of its six extra-rule parts had ended, and the run had not. The part with
-the metal rules reported 5 markers of ``M2.d`` and 3 of ``M4.d`` (minimum
+checked whole. When this record was written, 40 min after its start, its
+main-rule parts and four of its six extra-rule parts had ended, and the
+run had not; the parts with ``LU.c`` and with the 181 rules of the first
+part were still running. The part with the metal rules reported 5 markers of ``M2.d`` and 3 of ``M4.d`` (minimum
 metal area), all within 3 um inside a partition's outline, where the black
 box of a partition keeps only the metal near the rest of the layout. The
 same rules gave no marker in run drc-ebro_gdm-2 on the whole merged
