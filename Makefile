@@ -165,6 +165,38 @@ kit-macros-bad:
 	@echo "kit-macros-bad: both bad cases failed as expected"
 
 # ============================================================================
+# Minimum-area markers at the partitions' edges
+# ============================================================================
+# Stands in where the top level's DRC with the kit's extra rules, run after
+# the partition's own sign-off, takes the partitions as black boxes and
+# keeps their metal near the top level's shapes in pieces (signoff/pending):
+# every minimum-area marker of Metal2 and Metal4 must lie inside a
+# partition and be a piece of a shape of the merged GDS that meets the
+# rule's area. Run after 'signoff run signoff/ebro_gdm_drc.toml --only drc
+# --out $(DRC_BOXED_OUT)' with the partition's signed-off run in
+# build/signoff. The good case must pass and the bad cases must fail.
+DRC_BOXED_OUT ?= build/signoff-drc-extra3-ebro_gdm
+EDGE_RULES     = --rule M2.d=10/0 --rule M4.d=50/0
+
+.PHONY: edge-shapes edge-shapes-bad
+edge-shapes: edge-shapes-bad
+	$(PYTHON_EXE) scripts/edge_shapes.py build/ebro_gdm/final/ebro_gdm.gds --partition gdm_core \
+	  --markers $(or $(wildcard $(DRC_BOXED_OUT)/drc/*.lyrdb),$(DRC_BOXED_OUT)/drc/no-report.lyrdb) \
+	  --decks $(or $(wildcard $(DRC_BOXED_OUT)/drc/extra*.drc),$(DRC_BOXED_OUT)/drc/no-deck.drc) $(EDGE_RULES)
+
+edge-shapes-bad:
+	@rm -rf build/edge-shapes/bad
+	$(PYTHON_EXE) scripts/edge_shapes_bad.py build/edge-shapes/bad
+	$(PYTHON_EXE) scripts/edge_shapes.py build/edge-shapes/bad/layout.gds --partition part \
+	  --markers build/edge-shapes/bad/good.lyrdb --decks build/edge-shapes/bad/deck.drc --rule M2.d=10/0
+	@for case in small outside; do \
+	  if $(PYTHON_EXE) scripts/edge_shapes.py build/edge-shapes/bad/layout.gds --partition part \
+	      --markers build/edge-shapes/bad/$$case.lyrdb --decks build/edge-shapes/bad/deck.drc \
+	      --rule M2.d=10/0; then echo "edge-shapes-bad: $$case passed"; exit 1; fi; \
+	done
+	@echo "edge-shapes-bad: the good case passed, both bad cases failed as expected"
+
+# ============================================================================
 # Help
 # ============================================================================
 .PHONY: help
@@ -180,6 +212,7 @@ help:
 	@echo "make ci               the checks of every landing (the README's test command)"
 	@echo "make antenna-probe    the stricter antenna deck on both final GDS (not sign-off)"
 	@echo "make kit-macros       the kit's SRAMs of the merged GDS against the kit, after the extra DRC"
+	@echo "make edge-shapes      minimum-area markers at the partitions' edges against the merged GDS"
 	@echo "make signoff          layouts and the whole sign-off of both levels, then own-checks"
 	@echo "make own-checks       flat timing, clock tree and rule, current density, TopMetal2"
 	@echo "                      spacing and scan shift of both levels, after the sign-off"
