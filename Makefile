@@ -138,12 +138,14 @@ antenna-probe-bad:
 # ============================================================================
 # The kit's SRAMs in the merged GDS
 # ============================================================================
-# Stands in where the top level's DRC with the kit's extra rules checks the
-# kit's SRAMs inside the partitions' GDS rather than as black boxes
-# (signoff/pending): the SRAM cells of the merged GDS hold the kit's shapes,
-# and every marker of the off-grid pin rule of that run lies inside them.
-# Run after 'signoff run signoff/ebro_gdm_drc.toml --only drc --out
-# $(DRC_EXTRA_OUT)'. The bad cases must fail.
+# A trace, no part of the sign-off. Run without the partition's signed-off
+# run in build/signoff, the top level's DRC with the kit's extra rules
+# checks the partitions' GDS whole, with the kit's SRAMs inside them, and
+# marks the off-grid Metal1 pins of the kit's SRAM layout (run
+# drc-ebro_gdm-2): the SRAM cells of the merged GDS hold the kit's shapes,
+# and every marker of that rule lies inside them. Run after 'signoff run
+# signoff/ebro_gdm_drc.toml --only drc --out $(DRC_EXTRA_OUT)' in such a
+# build folder. The bad cases must fail.
 PYTHON_EXE    ?= python3
 KIT_SRAM_GDS  := $(foreach sram,512x64 256x64,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_$(sram)_c2_bm_bist.gds)
 DRC_EXTRA_OUT ?= build/signoff-drc-extra-ebro_gdm
@@ -167,14 +169,16 @@ kit-macros-bad:
 # ============================================================================
 # Minimum-area markers at the partitions' edges
 # ============================================================================
-# Stands in where the top level's DRC with the kit's extra rules, run after
-# the partition's own sign-off, takes the partitions as black boxes and
-# keeps their metal near the top level's shapes in pieces (signoff/pending):
-# every minimum-area marker of Metal2 and Metal4 must lie inside a
-# partition and be a piece of a shape of the merged GDS that meets the
-# rule's area. Run after 'signoff run signoff/ebro_gdm_drc.toml --only drc
-# --out $(DRC_BOXED_OUT)' with the partition's signed-off run in
-# build/signoff. The good case must pass and the bad cases must fail.
+# A trace, no part of the sign-off. The top level's DRC with the kit's
+# extra rules, run after the partition's own sign-off, takes the partitions
+# as black boxes and keeps their metal near the top level's shapes; the
+# deck's report then holds minimum-area markers on kept pieces, which the
+# sign-off counts as the black boxes' own. Every such marker of Metal2 and
+# Metal4 must lie inside a partition and be a piece of a shape of the
+# merged GDS that meets the rule's area. Run after 'signoff run
+# signoff/ebro_gdm_drc.toml --only drc --out $(DRC_BOXED_OUT)' with the
+# partition's signed-off run in build/signoff. The good case must pass and
+# the bad cases must fail.
 DRC_BOXED_OUT ?= build/signoff-drc-extra3-ebro_gdm
 EDGE_RULES     = --rule M2.d=10/0 --rule M4.d=50/0
 

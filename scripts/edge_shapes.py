@@ -21,9 +21,12 @@ limit in the decks, and on reports without a marker of any named rule.
 A window of 20 um round the marker can only make a shape smaller than it
 is, so an area read in it errs towards a failure.
 
-This stands in where the top level's DRC takes the partitions as black
-boxes and keeps their metal near the top level's shapes as separate pieces
-(signoff/pending).
+It traces the markers that the kit's deck writes into its report when the
+top level's DRC takes the partitions as black boxes: the black box keeps
+the partitions' metal near the top level's shapes, and a kept wire can
+lack the via pads over its ends. The sign-off counts such markers as the
+black boxes' own; this script measures them on the merged GDS. It is no
+part of the sign-off.
 """
 
 import argparse

@@ -15,8 +15,10 @@ an instance of one of the kit's SRAMs in GDS. The script prints the figures
 and fails on any difference, on a marker outside the SRAMs, on a missing
 file, on an unread report and on a report without a marker of the rule.
 
-This stands in where the top level's DRC checks the kit's SRAMs inside a
-partition's GDS rather than as black boxes (signoff/pending).
+It traces the markers of a top-level DRC that checks the kit's SRAMs
+inside a partition's GDS rather than as black boxes, as it does when the
+build folder holds no signed-off run of the partition. It is no part of
+the sign-off.
 """
 
 import argparse
