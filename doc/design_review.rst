@@ -156,9 +156,10 @@ W8      No committed step installed the       minor      requirements.txt, make 
         needs.                                           once when one is missing.
 W9      The kit's SRAM layout holds 256       minor      None in the design: the layout is the     make kit-macros (SRAM cells against
         Metal1 pin shapes 1 nm off the 5 nm              kit's. The top level's extra-rule DRC     the kit's files, markers inside them);
-        grid in each macro, which the top                run stands in signoff/pending as a        run drc-ebro_gdm-2
-        level's extra-rule DRC marks inside              'tool:' row.
-        the partitions' GDS.
+        grid in each macro, which the top                runs after the partition's sign-off,      run drc-ebro_gdm-2; runs
+        level's extra-rule DRC marks inside              with the partitions as black boxes, and   drc-ebro_gdm-4 and drc-ebro_gdm-5
+        the partitions' GDS when it checks               passes.
+        them whole.
 W10     The merged GDS lacks the boundary     minor      None. No DRC or LVS rule reads the        make kit-macros (reported apart)
         shape (layer 189/4) of both SRAM                 layer.
         cells.
@@ -166,6 +167,11 @@ W11     The stricter antenna probe's bad      minor      None: no marker on eith
         case has no diode, so it shows that              stricter counting of a diode joined by    without diode)
         the deck marks a plain antenna, not              a higher metal has no bad case of its
         that its stricter counting applies.              own.
+W12     With the partitions as black boxes,   minor      None in the design: each whole shape in   make edge-shapes (whole shapes of the
+        the deck's report of the top level's             the merged GDS is 0.1449 um2, above the   merged GDS, a good and two bad cases);
+        extra-rule DRC holds 8 minimum-area              rule's 0.144 um2. The sign-off counts     runs drc-ebro_gdm-4 and drc-ebro_gdm-5
+        markers on partition wires kept                  the markers as the black boxes' own.
+        without their via pads.
 ======  ====================================  =========  ========================================  ====================================
 
 Bench runs are named by their plusargs, sign-off checks by their names in

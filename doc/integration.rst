@@ -376,11 +376,13 @@ timed simulation                      one corner per SDF file without derating; 
                                       loads; BIST full, faults, scan capture and functional
                                       traffic not timed
 DRC                                   metal fill and density are not run; the kit's extra
-                                      rules at the top level (``signoff/ebro_gdm_drc.toml``,
-                                      run drc-ebro_gdm-2) mark 12,288 vertices of Metal1 pin
-                                      shapes 1 nm off grid inside the kit's SRAM layout in the
-                                      partitions, a 'tool:' row of ``signoff/pending`` with
-                                      ``make kit-macros`` in its place
+                                      rules at the top level (``signoff/ebro_gdm_drc.toml``)
+                                      pass only with the partition's signed-off run in the
+                                      build folder, which makes the partitions black boxes
+                                      (run drc-ebro_gdm-5); without it they mark 12,288 vertices of
+                                      Metal1 pin shapes 1 nm off grid inside the kit's SRAM
+                                      layout in the partitions (run drc-ebro_gdm-2, ``make
+                                      kit-macros``)
 spare cells                           3.7% (partition) and 4.4% (spine) of the placed logic
                                       cells; spare flip-flops in no scan chain; the top
                                       level's margins without clusters

@@ -108,6 +108,8 @@ drc-ebro_gdm-1        ebro_gdm    extra DRC       --        --        --      --
 drc-ebro_gdm-2        ebro_gdm    extra DRC       --        --        --      --        12,288  --                     release-1.1.rst
 signoff-gdm_core-11   gdm_core    sign-off        +1.335    0         +0.085  --        0       301,479 + 393,385      release-1.1.rst
 drc-ebro_gdm-3        ebro_gdm    extra DRC       --        --        --      --        --      --                     release-1.1.rst
+drc-ebro_gdm-4        ebro_gdm    extra DRC       --        --        --      --        0       --                     release-1.1.rst
+drc-ebro_gdm-5        ebro_gdm    extra DRC       --        --        --      --        0       --                     release-1.1.rst
 antenna-gdm_core-1    gdm_core    antenna probe   --        --        --      --        0       --                     antenna-probe.rst
 antenna-ebro_gdm-1    ebro_gdm    antenna probe   --        --        --      --        0       --                     antenna-probe.rst
 ====================  ==========  ==============  ========  ========  ======  ========  ======  =====================  ====================

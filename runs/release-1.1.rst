@@ -115,13 +115,13 @@ partition's run. This run was made in a build folder rebuilt without the
 partition's sign-off, so it checked the partitions' GDS whole, and with it the kit's SRAMs inside
 them, which it does not take as the kit's there. It is therefore a
 stricter run than one with the partition as a black box: no rule marks any
-shape of the four partitions other than the kit's SRAM pins. A run with
-the partition's sign-off in place first was not made.
+shape of the four partitions other than the kit's SRAM pins. Runs with
+the partition's sign-off in place first follow below.
 
 No shape of the project's own layout breaks the rule, and the kit's SRAM
-layout is not the project's to change. The item stands in
-``signoff/pending`` as a row whose reason starts with 'tool:', and ``make
-kit-macros`` (``scripts/kit_macros.py``) stands in for the black boxes
+layout is not the project's to change. After this run the item stood in
+``signoff/pending`` as a row whose reason started with 'tool:', and ``make
+kit-macros`` (``scripts/kit_macros.py``) was written for the black boxes
 that the run did not make inside the partitions: it holds the flattened
 shapes of both SRAM macros in the merged GDS to the kit's GDS files on
 every drawn layer, and places every marker of the rule inside one of the
@@ -132,8 +132,7 @@ SRAMs. It failed as it must on an SRAM with one added Metal1 shape and on a
 report with a marker outside the SRAM (``make kit-macros-bad``). It found
 that the merged GDS lacks the macro boundary shape (layer 189/4) of both
 SRAM cells, which no DRC or LVS rule reads; the check reports this layer
-apart. The run was not repeated with the pending row in place, and its
-recorded verdict is SIGNOFF FAIL.
+apart. The recorded verdict of run drc-ebro_gdm-2 is SIGNOFF FAIL.
 
 A third run, drc-ebro_gdm-3, followed a whole sign-off of the partition on
 the same layout (run signoff-gdm_core-11, SIGNOFF PASS, 31 passed, its DRC
@@ -146,15 +145,73 @@ boxes::
     signoff run signoff/ebro_gdm_drc.toml --only drc --out build/signoff-drc-extra3-ebro_gdm -j 6
 
 It held about 1.5 GB a part, against up to 27.7 GB with the partitions
-checked whole. When this record was written, 40 min after its start, its
-main-rule parts and four of its six extra-rule parts had ended, and the
-run had not; the parts with ``LU.c`` and with the 181 rules of the first
-part were still running. The part with the metal rules reported 5 markers of ``M2.d`` and 3 of ``M4.d`` (minimum
-metal area), all within 3 um inside a partition's outline, where the black
-box of a partition keeps only the metal near the rest of the layout. The
-same rules gave no marker in run drc-ebro_gdm-2 on the whole merged
-layout. These markers were not traced further, and the run's verdict is
-not recorded.
+checked whole. It was stopped with its session 40 min after its start,
+before two of its six extra-rule parts had ended, and has no verdict.
+
+The fourth run, drc-ebro_gdm-4, repeated it in the same build folder, with
+the partition's signed-off run of signoff-gdm_core-11 in
+``build/signoff``, at commit dc1c208 (the 'tool:' row still in
+``signoff/pending``)::
+
+    signoff run signoff/ebro_gdm_drc.toml --only drc --out build/signoff-drc-extra3-ebro_gdm -j 8
+
+It took 57 min 21 s (3,438 s in ``drc``) and up to 3.75 GB in one process;
+the longest parts, the first extra-rule part (181 rules) and the part with
+``LU.c``, ran 43 and 53 min. The verdict of ``drc`` was PASS::
+
+    PASS  drc          3 of 3 items passed, 3438 s
+            note: black boxes, not checked inside: gdm_core (passed in build/signoff/gdm_core/report.json)
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+            note: density was not checked
+            note: nothing fails under the pending row ebro_gdm-drc:drc:rule/metal1_pin_Offgrid in signoff 1.6d: remove the row if its fault is mended
+    SIGNOFF PARTIAL ebro_gdm-drc (not signed off): 1 passed; not run: lock, design, ...
+
+With the partition's signed-off run in place, the kit's SRAMs inside the
+partitions are not checked again, and the off-grid pin rule marked
+nothing. The row was removed from ``signoff/pending`` (commit be60e6f),
+which is empty again. ``make kit-macros`` stays as the trace of run
+drc-ebro_gdm-2; it is no part of the sign-off.
+
+The deck's report of the part with the metal rules holds 5 markers of
+``M2.d`` and 3 of ``M4.d`` (minimum metal area, 0.144 um2), all within 3
+um inside a partition's outline, which the sign-off counted as the black
+boxes' own and left out of the verdict. They were traced in the merged GDS
+and in the layout that the decks read (``checked.gds``). Each is a
+partition wire of Metal2 or Metal4 near the partition's edge, which the
+black box keeps as a separate piece without one or both of the via pads
+over its ends: in the GDS the wire carries its net's name as a property and
+the via cells' pads carry none, and the pieces were not merged. In the
+merged GDS every one of these shapes is 0.1449 um2 with its pads, above the
+rule's 0.144 um2, and run drc-ebro_gdm-2 on the whole layout marked none of
+them. ``make edge-shapes`` (``scripts/edge_shapes.py``) measures each
+marker's whole shape on the merged GDS and fails on a marker outside a
+partition or on a whole shape under the rule's area; it passed on the
+reports of this run and of run drc-ebro_gdm-5 (``runs/edge-shapes.log``,
+from run drc-ebro_gdm-5: pieces of 0.104 to 0.136 um2, whole shapes of
+0.1449 um2), and a good case passed and two bad cases
+failed as they must (``make edge-shapes-bad``). It is no part of the
+sign-off.
+
+The fifth run, drc-ebro_gdm-5, repeated it at commit be60e6f, with
+``signoff/pending`` empty, in the same build folder and with the same
+signed-off partition run::
+
+    signoff run signoff/ebro_gdm_drc.toml --only drc --out build/signoff-drc-extra5-ebro_gdm -j 8
+
+It took 57 min 55 s (3,472 s in ``drc``) and up to 3.75 GB in one process,
+and gave the same verdict without the note on the pending row::
+
+    PASS  drc          3 of 3 items passed, 3472 s
+            note: black boxes, not checked inside: gdm_core (passed in build/signoff/gdm_core/report.json)
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+            note: density was not checked
+    SIGNOFF PARTIAL ebro_gdm-drc (not signed off): 1 passed; not run: lock, design, ...
+
+Its deck reports hold the same 8 minimum-area markers, and ``make
+edge-shapes`` passed on them (``runs/edge-shapes.log``). Runs
+drc-ebro_gdm-4 and -5 are the top level's runs with the kit's extra rules
+on the 1.1 layout. Their layout was rebuilt at commit 426034d, as for run
+drc-ebro_gdm-2, and not compared shape by shape with the released GDS.
 
 The top level's release run and whole runs passed the kit's main rules in
 ``drc``.
