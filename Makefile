@@ -7,6 +7,25 @@ SHELL := /bin/bash
 THREADS ?= 4
 SIGNOFF ?= signoff
 
+# ============================================================================
+# Speed grades
+# ============================================================================
+# The release runs clk at 115.2 MHz. SPEED_GRADE=125 signs off the same
+# layouts at 125 MHz, with the grade's configurations and folders. The
+# constraints read the grade's period from CLK_PERIOD_NS, which synthesis
+# and the layout flow must never see.
+SPEED_GRADE      ?=
+GRADE_PERIOD_125 := 8.000
+GRADE_SUFFIX     := $(if $(SPEED_GRADE),_$(SPEED_GRADE))
+GRADE_PERIOD     := $(GRADE_PERIOD_$(SPEED_GRADE))
+unexport CLK_PERIOD_NS
+
+ifneq ($(SPEED_GRADE),)
+ifeq ($(GRADE_PERIOD),)
+$(error SPEED_GRADE=$(SPEED_GRADE) is no speed grade; the grade is 125)
+endif
+endif
+
 .DEFAULT_GOAL := help
 
 # ============================================================================

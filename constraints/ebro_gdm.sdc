@@ -11,12 +11,22 @@ if {[info exists ::SIGNOFF_MODE]} {
   set sdc_mode $::SIGNOFF_MODE
 }
 
-#                     clk     reg_clk  test_mode  scan_en  mbist_mode
+# Core clock at speed: 115.2 MHz, or the period of a speed grade, which its
+# sign-off configuration sets in CLK_PERIOD_NS
+set at_speed 8.680
+if {[info exists ::env(CLK_PERIOD_NS)]} {
+  set at_speed $::env(CLK_PERIOD_NS)
+}
+if {[info exists ::CLK_PERIOD_NS]} {
+  set at_speed $::CLK_PERIOD_NS
+}
+
+#                            clk        reg_clk  test_mode  scan_en  mbist_mode
 switch $sdc_mode {
-  func         { lassign {8.680   40.000   0          0        0} clk_period reg_period test_value scan_value mbist_value }
-  scan_shift   { lassign {50.000  50.000   1          1        0} clk_period reg_period test_value scan_value mbist_value }
-  scan_capture { lassign {8.680   40.000   1          0        0} clk_period reg_period test_value scan_value mbist_value }
-  mbist        { lassign {8.680   40.000   0          0        1} clk_period reg_period test_value scan_value mbist_value }
+  func         { lassign [list $at_speed  40.000   0          0        0] clk_period reg_period test_value scan_value mbist_value }
+  scan_shift   { lassign [list 50.000     50.000   1          1        0] clk_period reg_period test_value scan_value mbist_value }
+  scan_capture { lassign [list $at_speed  40.000   1          0        0] clk_period reg_period test_value scan_value mbist_value }
+  mbist        { lassign [list $at_speed  40.000   0          0        1] clk_period reg_period test_value scan_value mbist_value }
   default      { error "ebro_gdm.sdc: unknown mode $sdc_mode" }
 }
 
@@ -29,7 +39,13 @@ set register_chain 10
 create_clock -name clk     -period $clk_period [get_ports clk]
 create_clock -name reg_clk -period $reg_period [get_ports reg_clk]
 
-set_clock_uncertainty -setup [expr {0.03 * $clk_period}] [get_clocks clk]
+# Setup uncertainty: 3% of the period, and never less than the 0.2604 ns of
+# 115.2 MHz, which a faster speed grade keeps
+set clk_setup_uncertainty [expr {0.03 * $clk_period}]
+if {$clk_period < 8.680} {
+  set clk_setup_uncertainty 0.2604
+}
+set_clock_uncertainty -setup $clk_setup_uncertainty [get_clocks clk]
 set_clock_uncertainty -hold  0.050                       [get_clocks clk]
 set_clock_uncertainty -setup [expr {0.03 * $reg_period}] [get_clocks reg_clk]
 set_clock_uncertainty -hold  0.050                       [get_clocks reg_clk]

@@ -28,9 +28,11 @@ TOP_MACROS  = gdm_core=4 $(EBRO_GDM_SRAM)=2
 # ============================================================================
 # Standalone SDC
 # ============================================================================
-# mode_sdc LEVEL, mode, DEF, SPEF, LEF files, partition views, output
+# mode_sdc LEVEL, mode, DEF, SPEF, LEF files, partition views, output, period
+# of a speed grade
 define mode_sdc
 . $(call flow_views,$(1)) && SIGNOFF_MODE=$(2) DEF_FILE=$(3) SPEF_FILE=$(4) LEF_FILES="$(5)" \
+  $(if $(8),CLK_PERIOD_NS=$(8)) \
   SLOW_LIBS="$(call corner_libs,slow) $(if $(6),$(6)/gdm_core_slow.lib)" \
   TYP_LIBS="$(call corner_libs,typ) $(if $(6),$(6)/gdm_core_typ.lib)" \
   FAST_LIBS="$(call corner_libs,fast) $(if $(6),$(6)/gdm_core_fast.lib)" \
@@ -52,8 +54,10 @@ endef
 # The partition abstract that the top is routed with, and the SDC of each
 # mode and level. build/views holds them as built, and views/ as committed;
 # sign-off's rebuilt check holds the two equal.
+# The 125 MHz grade's files differ only in the period of clk.
 VIEW_SDC   := $(foreach level,gdm_core ebro_gdm,$(FLOW_MODES:%=$(VIEWS_BUILD)/$(level).%.sdc))
-VIEW_FILES := $(VIEWS_BUILD)/gdm_core.lef $(VIEW_SDC)
+GRADE_SDC  := $(foreach level,gdm_core ebro_gdm,$(FLOW_MODES:%=$(VIEWS_BUILD)/$(level)_125.%.sdc))
+VIEW_FILES := $(VIEWS_BUILD)/gdm_core.lef $(VIEW_SDC) $(GRADE_SDC)
 
 # The router's banner line is left out of the committed abstract. The file
 # is rewritten only when its content changes, and it never starts the flow.
@@ -77,6 +81,22 @@ $(VIEWS_BUILD)/ebro_gdm.%.sdc: $(EBRO_GDM_FINAL)/ebro_gdm.def $(EBRO_GDM_FINAL)/
     constraints/ebro_gdm.sdc $(SDC_ARRIVAL) scripts/mode_sdc.tcl scripts/check_sdc.tcl
 	@mkdir -p $(@D)/new
 	@$(call mode_sdc,ebro_gdm,$*,$(EBRO_GDM_FINAL)/ebro_gdm.def,$(EBRO_GDM_FINAL)/ebro_gdm.spef,$(call top_lefs,$(GDM_CORE_VIEWS)/gdm_core.lef),$(GDM_CORE_VIEWS),$(@D)/new/$(@F))
+	@$(call check_sdc,ebro_gdm,$(@D)/new/$(@F),$(EBRO_GDM_FINAL)/ebro_gdm.v,$(GDM_CORE_VIEWS))
+	@mv $(@D)/new/$(@F) $@
+
+$(VIEWS_BUILD)/gdm_core_125.%.sdc: $(GDM_CORE_FINAL)/gdm_core.def $(GDM_CORE_FINAL)/gdm_core.spef \
+    $(GDM_CORE_FINAL)/gdm_core.v constraints/gdm_core.sdc $(SDC_ARRIVAL) scripts/mode_sdc.tcl scripts/check_sdc.tcl
+	@mkdir -p $(@D)/new
+	@$(call mode_sdc,gdm_core,$*,$(GDM_CORE_FINAL)/gdm_core.def,$(GDM_CORE_FINAL)/gdm_core.spef,$(CORE_LEFS),,$(@D)/new/$(@F),$(GRADE_PERIOD_125))
+	@$(call check_sdc,gdm_core,$(@D)/new/$(@F),$(GDM_CORE_FINAL)/gdm_core.v,)
+	@mv $(@D)/new/$(@F) $@
+
+$(VIEWS_BUILD)/ebro_gdm_125.%.sdc: $(EBRO_GDM_FINAL)/ebro_gdm.def $(EBRO_GDM_FINAL)/ebro_gdm.spef \
+    $(EBRO_GDM_FINAL)/ebro_gdm.v $(VIEWS_BUILD)/gdm_core.lef \
+    $(GDM_CORE_VIEWS)/gdm_core_slow.lib $(GDM_CORE_VIEWS)/gdm_core_typ.lib $(GDM_CORE_VIEWS)/gdm_core_fast.lib \
+    constraints/ebro_gdm.sdc $(SDC_ARRIVAL) scripts/mode_sdc.tcl scripts/check_sdc.tcl
+	@mkdir -p $(@D)/new
+	@$(call mode_sdc,ebro_gdm,$*,$(EBRO_GDM_FINAL)/ebro_gdm.def,$(EBRO_GDM_FINAL)/ebro_gdm.spef,$(call top_lefs,$(GDM_CORE_VIEWS)/gdm_core.lef),$(GDM_CORE_VIEWS),$(@D)/new/$(@F),$(GRADE_PERIOD_125))
 	@$(call check_sdc,ebro_gdm,$(@D)/new/$(@F),$(EBRO_GDM_FINAL)/ebro_gdm.v,$(GDM_CORE_VIEWS))
 	@mv $(@D)/new/$(@F) $@
 

@@ -55,6 +55,8 @@ floorplan-gdm_core place-gdm_core ci-gdm_core cts-gdm_core grt-gdm_core route-gd
     $(call flow_stamps,gdm_core)
 
 $(EBRO_GDM_RESULTS)/3_place.odb: $(call flow_stamps_to_place,ebro_gdm)
-$(EBRO_GDM_FINAL)/ebro_gdm.gds: $(call flow_stamps,ebro_gdm)
+# With the metal-only change, the flow's own results are the base layers,
+# and the change stage follows them through its own prerequisites
+$(EBRO_GDM_BASE)/ebro_gdm.gds: $(call flow_stamps,ebro_gdm)
 floorplan-ebro_gdm place-ebro_gdm cts-ebro_gdm grt-ebro_gdm route-ebro_gdm: \
     $(call flow_stamps,ebro_gdm)

@@ -3,12 +3,6 @@
 # ============================================================================
 # the merged die is large: every tool gets twice its time-out
 patience = 2
-design  = "design.json"
-
-# Views of the hardened partition; an early run may point at those of the
-# placed partition with -D core_views=FOLDER
-[vars]
-core_views = "build/gdm_core/views"
 
 # The layout is release 1.1's base layers with a metal-only change, and
 # synth is the new RTL's netlist
@@ -78,6 +72,8 @@ output_pct = [0, 50]
 # ============================================================================
 # Macros
 # ============================================================================
+# The partition's views and its own sign-off run come from the variables
+# core_views and core_report of each configuration
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
@@ -85,18 +81,11 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
-name = "gdm_core"
-lef  = "$core_views/gdm_core.lef"
-gds  = "$core_views/gdm_core.gds"
-lib  = { slow = "$core_views/gdm_core_slow.lib", typical = "$core_views/gdm_core_typ.lib", fast = "$core_views/gdm_core_fast.lib" }
-
-# ============================================================================
-# Committed views
-# ============================================================================
-# The standalone SDC of each mode, as make views writes them from this layout
-[[rebuilt]]
-committed = "views/ebro_gdm.*.sdc"
-built     = "build/views/ebro_gdm.*.sdc"
+name   = "gdm_core"
+lef    = "$core_views/gdm_core.lef"
+gds    = "$core_views/gdm_core.gds"
+lib    = { slow = "$core_views/gdm_core_slow.lib", typical = "$core_views/gdm_core_typ.lib", fast = "$core_views/gdm_core_fast.lib" }
+report = "$core_report"
 
 # ============================================================================
 # Simulation

@@ -3,6 +3,11 @@
 # ============================================================================
 name    = "ebro_gdm-drc"
 include = ["signoff/ebro_gdm.limits.toml", "signoff/ebro_gdm.common.toml"]
+design  = "design.json"
+
+[vars]
+core_views  = "build/gdm_core/views"
+core_report = "build/signoff/gdm_core/report.json"
 
 # Run with --only drc. The whole sign-off and the release leave the extra
 # rules out at the top level, since they take over an hour on one core.
