@@ -6,10 +6,17 @@ foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(ODB_FILE)
+
+# The tree is built, so the SDC counts port delays from the registers' mean
+# clock arrival, not from the ideal edge. It measures that arrival on the
+# parasitics read ahead of it, which are read again for its port loads.
+read_spef $::env(SPEF_FILE)
+set ::clock_tree_built 1
 set ::SIGNOFF_MODE $::env(SIGNOFF_MODE)
 read_sdc $::env(MODE_SDC)
 read_spef $::env(SPEF_FILE)
 set_propagated_clock [all_clocks]
+set_operating_conditions -analysis_type on_chip_variation
 
 # Worst slack of the paths through a net, or through a pin
 proc worst { objects delay } {
