@@ -26,6 +26,11 @@ $(error SPEED_GRADE=$(SPEED_GRADE) is no speed grade; the grade is 125)
 endif
 endif
 
+# Power at the slow corner (1.08 V, 125 C) of each level, for the joined
+# supply grid, which takes the larger of each instance's two currents
+POWER_SLOW_CORE := build/signoff-power-slow-gdm_core$(GRADE_SUFFIX)
+POWER_SLOW_TOP  := build/signoff-power-slow-ebro_gdm$(GRADE_SUFFIX)
+
 .DEFAULT_GOAL := help
 
 # ============================================================================
@@ -123,23 +128,54 @@ ci:
 # ============================================================================
 # The partition first, since the top reads its views and its verdict. The
 # flow's make include adds the layouts of both levels to SIGNOFF_BUILD.
-# SIGNOFF_FLAGS passes --record or --release to both runs.
+# SIGNOFF_FLAGS passes --record or --release to both runs. With
+# SPEED_GRADE=125 the grade's configurations run, and the own checks and
+# test proofs take its period. The grade's mask check compares its GDS with
+# the one that the release's run checked, so make signoff comes first. The
+# mutant proofs do not depend on the clock and run with the release.
 SIGNOFF_FLAGS ?=
 
 # The package check is the only prerequisite, so that it runs before any
 # layout under make -j as well. The layouts follow in a make of their own.
-.PHONY: signoff signoff-layouts
+.PHONY: signoff signoff-layouts signoff-grades power-slow
 signoff: python-check
 	$(MAKE) --no-print-directory signoff-layouts
-	$(SIGNOFF) run signoff/gdm_core.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(SIGNOFF) run signoff/ebro_gdm.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/gdm_core$(GRADE_SUFFIX).toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/ebro_gdm$(GRADE_SUFFIX).toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory power-slow
 	$(MAKE) --no-print-directory own-checks
 	$(MAKE) --no-print-directory test-proofs
-	$(MAKE) --no-print-directory mutant-proofs
+	$(if $(SPEED_GRADE),,$(MAKE) --no-print-directory mutant-proofs)
+
+# Both speed grades, the release first
+signoff-grades:
+	$(MAKE) --no-print-directory signoff SPEED_GRADE=
+	$(MAKE) --no-print-directory signoff SPEED_GRADE=125
+
+# The partition's run first, since the top level counts each partition with
+# its own run's power
+power-slow:
+	$(SIGNOFF) run signoff/gdm_core$(GRADE_SUFFIX)_power_slow.toml --only power --out $(POWER_SLOW_CORE) -j $(THREADS)
+	$(SIGNOFF) run signoff/ebro_gdm$(GRADE_SUFFIX)_power_slow.toml --only power --out $(POWER_SLOW_TOP) -j $(THREADS) \
+	  -D core_report=$(POWER_SLOW_CORE)/report.json
 
 signoff-layouts: $(SIGNOFF_BUILD)
 
 own-checks test-proofs: python-check
+
+# ============================================================================
+# Timing excerpts
+# ============================================================================
+# The worst paths of each level's sign-off run for the release records, and
+# the shortest clk period of the release runs, projected from their setup
+# reports. Both scripts must reject faulty copies of a run first.
+.PHONY: timing-excerpts
+timing-excerpts:
+	python3 tests/cases/timing_excerpt_case.py build/signoff/ebro_gdm build/timing-excerpts/cases
+	python3 scripts/worst_paths.py build/signoff/gdm_core$(GRADE_SUFFIX) -o runs/paths-gdm_core$(GRADE_SUFFIX).rst
+	python3 scripts/worst_paths.py build/signoff/ebro_gdm$(GRADE_SUFFIX) -o runs/paths-ebro_gdm$(GRADE_SUFFIX).rst
+	$(if $(SPEED_GRADE),,python3 scripts/fmax.py build/signoff/gdm_core build/signoff/ebro_gdm \
+	  --target $(GRADE_PERIOD_125) -o runs/fmax.rst)
 
 # ============================================================================
 # Antenna probe
@@ -285,10 +321,14 @@ help:
 	@echo "make kit-macros       the kit's SRAMs of the merged GDS against the kit, after the extra DRC"
 	@echo "make edge-shapes      minimum-area markers at the partitions' edges against the merged GDS"
 	@echo "make signoff          layouts and the whole sign-off of both levels, then own-checks"
+	@echo "                      (SPEED_GRADE=125: the 125 MHz grade, after the release's)"
+	@echo "make signoff-grades   make signoff at 115.2 MHz, then in the 125 MHz grade"
+	@echo "make power-slow       both levels' power at the slow corner (SPEED_GRADE as above)"
 	@echo "make own-checks       flat timing, clock tree and rule, current density, TopMetal2"
 	@echo "                      spacing and scan shift of both levels, after the sign-off"
 	@echo "make own-checks-cases the same checks on their failing inputs, each of which must fail"
 	@echo "make views            the partition abstract and each mode's SDC into views/"
+	@echo "make timing-excerpts  worst paths of both runs (and Fmax) into runs/, after the sign-off"
 	@echo "make handoff          build/handoff from both sign-off runs, with MANIFEST.tsv"
 	@echo "make sdf              delay files of both levels' final layouts at the slow and fast corners"
 	@echo "make eco-rehearsal    the metal-only change stage on a scratch copy of the partition"

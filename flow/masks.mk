@@ -9,13 +9,21 @@
 # metal-only: only Metal1 to TopMetal2 and Via1 to TopVia2 may differ, as
 # for a release that redoes the metal masks alone. By default the release
 # layout is held to the base layers of release 1.1 that it was made on.
+# A speed grade signs off the release's masks, so its GDS as its sign-off
+# checked it must equal the one that the release's sign-off checked.
+ifeq ($(SPEED_GRADE),)
 MASK_REFERENCE ?= build/ebro_gdm/base/ebro_gdm.gds
 MASK_NEW       ?= build/ebro_gdm/final/ebro_gdm.gds
 MASK_MODE      ?= metal-only
+else
+MASK_REFERENCE ?= build/signoff/ebro_gdm/drc/checked.gds
+MASK_NEW       ?= build/signoff/ebro_gdm$(GRADE_SUFFIX)/drc/checked.gds
+MASK_MODE      ?= equality
+endif
 MASK_TOP       ?= ebro_gdm
 MASK_THREADS   ?= 4
 MASK_ENGINE    ?= deep
-MASK_OUT       ?= build/masks/$(MASK_MODE)
+MASK_OUT       ?= build/masks/$(MASK_MODE)$(GRADE_SUFFIX)
 MASK_BAD_OUT   ?= build/masks/bad
 MASK_LAYER_MAP ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 

@@ -920,7 +920,7 @@ def main():
     if args.slow_scale != 1.0:
         report(f"    and every resistance of the slow case scaled by {args.slow_scale:g}")
     if slow:
-        report("  slow-corner currents: the larger of each instance's typical and slow-corner current")
+        report("  currents of both cases: the larger of each instance's typical and slow-corner current")
     else:
         report("  slow-corner currents: the typical corner's, since no slow-corner power run is given; the cells' "
                "dynamic current")
@@ -966,7 +966,9 @@ def run_rail(design, net, sources, power, volts, slow, args, report, bist_ma, si
     places, node_level, node_layer = node_places(rail)
     supply = volts
 
-    loads = {n: amperes * args.scale for n, amperes in total(groups).items()}
+    # With a slow-corner power run, the typical metal carries the larger
+    # current of the two corners as well
+    loads = {n: amperes * args.scale for n, amperes in total(slow_groups if slow else groups).items()}
     current = rail.injection(loads)
     drop = rail.solve(current)
     flow = rail.currents(drop)

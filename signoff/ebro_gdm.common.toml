@@ -20,25 +20,6 @@ keep   = ["base_layers", "pins", "outline", "ports"]
 reason = "release 1.2 is a metal-only change of release 1.1: spare cells placed with release 1.1 are connected and their nets routed again, while every cell, fill cell, pin, port and the outline stay as released"
 
 # ============================================================================
-# Modes
-# ============================================================================
-[[mode]]
-name = "func"
-sdc  = ["constraints/ebro_gdm.sdc"]
-
-[[mode]]
-name = "scan_shift"
-sdc  = ["constraints/ebro_gdm.sdc"]
-
-[[mode]]
-name = "scan_capture"
-sdc  = ["constraints/ebro_gdm.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc  = ["constraints/ebro_gdm.sdc"]
-
-# ============================================================================
 # Test port budgets
 # ============================================================================
 # Scan chains while they shift: 40% outside

@@ -13,3 +13,22 @@ core_report = "build/signoff/gdm_core/report.json"
 # rules out at the top level, since they take over an hour on one core.
 [decks]
 extra_rules = true
+
+# ============================================================================
+# Modes
+# ============================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/ebro_gdm.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc  = ["constraints/ebro_gdm.sdc"]
+
+[[mode]]
+name = "scan_capture"
+sdc  = ["constraints/ebro_gdm.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/ebro_gdm.sdc"]
