@@ -16,9 +16,12 @@ LAYPNR     ?= $(or $(OPENROAD_EXE),laypnr)
 FLAT_TIMER ?= $(LAYPNR)
 OWN_WALL_S ?= 1800
 
-OWN_DIR      ?= build/own-checks
-CORE_SIGNOFF ?= build/signoff/gdm_core
-TOP_SIGNOFF  ?= build/signoff/ebro_gdm
+# A speed grade reads its own sign-off runs, and the timing runs take its
+# period of clk
+OWN_DIR      ?= build/own-checks$(GRADE_SUFFIX)
+CORE_SIGNOFF ?= build/signoff/gdm_core$(GRADE_SUFFIX)
+TOP_SIGNOFF  ?= build/signoff/ebro_gdm$(GRADE_SUFFIX)
+OWN_PERIOD   := $(if $(GRADE_PERIOD),CLK_PERIOD_NS=$(GRADE_PERIOD))
 TOP_GDS      ?= build/ebro_gdm/final/ebro_gdm.gds
 
 OWN_MODES   ?= func scan_shift scan_capture mbist
@@ -74,7 +77,7 @@ own-flat-timing: $(CORE_VIEWS)
 	  libs=$${corner^^}_LIBS; \
 	  for mode in $(OWN_MODES); do \
 	    log=$(OWN_DIR)/flat/$$mode.$$corner.log; \
-	    TOP_SIGNOFF=$(TOP_SIGNOFF) CORE_SIGNOFF=$(CORE_SIGNOFF) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	    TOP_SIGNOFF=$(TOP_SIGNOFF) CORE_SIGNOFF=$(CORE_SIGNOFF) FLAT_MODE=$$mode FLAT_CORNER=$$corner $(OWN_PERIOD) \
 	    LEF_FILES="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" LIB_FILES="$${!libs}" SDC_FILE=$(FLAT_SDC) \
 	    REPORT_FILE=$(OWN_DIR)/flat/$$mode.$$corner.rpt \
 	      timeout $(OWN_WALL_S) $(FLAT_TIMER) -no_init -threads $(THREADS) -exit scripts/flat_timing.tcl \
@@ -95,7 +98,7 @@ own-clock-tree: $(CORE_VIEWS)
 	for corner in slow fast; do \
 	  libs=$${corner^^}_LIBS; \
 	  log=$(OWN_DIR)/clock/tree.$$corner.log; \
-	  TOP_SIGNOFF=$(TOP_SIGNOFF) CORE_SIGNOFF=$(CORE_SIGNOFF) FLAT_MODE=func FLAT_CORNER=$$corner \
+	  TOP_SIGNOFF=$(TOP_SIGNOFF) CORE_SIGNOFF=$(CORE_SIGNOFF) FLAT_MODE=func FLAT_CORNER=$$corner $(OWN_PERIOD) \
 	  LEF_FILES="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" LIB_FILES="$${!libs}" SDC_FILE=$(CLOCK_SDC) \
 	  REPORT_FILE=$(OWN_DIR)/clock/tree.$$corner.rpt \
 	    timeout $(OWN_WALL_S) $(LAYPNR) -no_init -threads $(THREADS) -exit scripts/clock_report.tcl \
@@ -273,15 +276,16 @@ JOINED_TOP_LAYOUT  ?= $(TOP_SIGNOFF)/layout/final.def
 JOINED_CORE_LAYOUT ?= $(CORE_SIGNOFF)/layout/final.def
 JOINED_TOP_POWER   ?= $(TOP_SIGNOFF)/power/instances.tsv
 JOINED_CORE_POWER  ?= $(CORE_SIGNOFF)/power/instances.tsv
-JOINED_CONFIG      ?= signoff/ebro_gdm.toml
+JOINED_CONFIG      ?= signoff/ebro_gdm$(GRADE_SUFFIX).toml
 JOINED_SCALE       ?= 1
 JOINED_CUT         ?=
 JOINED_SLOW_SCALE  ?= 1
 
-# The sign-off's power runs are at the typical corner. A slow-corner run of
-# each level, where one is made, goes here.
-JOINED_SLOW_TOP_POWER  ?=
-JOINED_SLOW_CORE_POWER ?=
+# The sign-off's power runs are at the typical corner, and make power-slow
+# gives each level's run at the slow corner. Both cases take the larger of
+# each instance's two currents.
+JOINED_SLOW_TOP_POWER  ?= $(POWER_SLOW_TOP)/power/instances.tsv
+JOINED_SLOW_CORE_POWER ?= $(POWER_SLOW_CORE)/power/instances.tsv
 
 # joined_network LEVEL, layout, views
 define joined_network

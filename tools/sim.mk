@@ -35,8 +35,9 @@ xcheck:
 # ============================================================================
 # Both levels' final netlists, with the kit's cell and SRAM models in four
 # states and without timing. The partition's netlist gives the module of
-# the four instances.
-PROOF_DIR          ?= build/proofs
+# the four instances. A speed grade writes into folders of its own. Its
+# untimed runs do not depend on the period of clk and run as they are.
+PROOF_DIR          ?= build/proofs$(GRADE_SUFFIX)
 PROOF_CORE_NETLIST ?= $(or $(GDM_CORE_FINAL),build/gdm_core/final)/gdm_core.v
 PROOF_TOP_NETLIST  ?= $(or $(EBRO_GDM_FINAL),build/ebro_gdm/final)/ebro_gdm.v
 PROOF_NETLISTS     := $(PROOF_CORE_NETLIST) $(PROOF_TOP_NETLIST)
@@ -44,7 +45,8 @@ PROOF_CELLS        ?= $(XCHECK_CELLS)
 PROOF_SRAMS        ?= $(XCHECK_SRAMS)
 PROOF_WALL_S       ?= 1800
 
-BIST_BENCH := tb/gdm_bist_record_pkg.sv tb/gdm_bist_monitor.sv tb/gdm_bist_netlist_tb.sv
+BIST_TOP   := tb/gdm_bist_netlist_tb.sv
+BIST_BENCH := tb/gdm_bist_record_pkg.sv tb/gdm_bist_monitor.sv $(BIST_TOP)
 BIST_ARGS  ?=
 SCAN_ARGS  ?=
 
@@ -292,7 +294,7 @@ sram-compare-bad:
 # into each partition's pins to the partition's file of that instance. No
 # -DFUNCTIONAL, so the kit's SRAM model keeps its timing checks, whose
 # notifier reports without corrupting the array.
-TIMED_DIR        ?= build/proofs-timed
+TIMED_DIR        ?= build/proofs-timed$(GRADE_SUFFIX)
 TIMED_CORNERS    ?= slow fast
 TIMED_PARTITIONS := u_core0 u_core1 u_core2 u_core3
 TIMED_PROOFS     := bist scan xcheck
@@ -318,6 +320,37 @@ timed_verdict = awk -v files=$(words top $(TIMED_PARTITIONS)) -f tools/timed_log
   $(1)/sim.log $(1)/violations.tsv > $(1)/timing.txt; timed=$$?; \
   cat $(1)/timing.txt; cat $(1)/timing.txt >> $(1)/sim.log; test $$timed -eq 0
 
+# ----------------------------------------------------------------------------
+# Benches at another clk period
+# ----------------------------------------------------------------------------
+# The BIST and reset benches fix clk at 8.680 ns. At another period each run
+# reads a copy of its bench with the clock constant replaced. The copy fails
+# if a constant is not found exactly once, or if the old period is left
+# anywhere in it. The scan shift runs at 20 MHz in every grade.
+TIMED_CLK_PERIOD ?= $(GRADE_PERIOD)
+TIMED_BENCH_DIR  ?= $(TIMED_DIR)/bench-$(TIMED_CLK_PERIOD)
+
+bench_clock_gdm_bist_netlist_tb.sv = --replace 'localparam real ClkPeriod = 8.680;' \
+                                               'localparam real ClkPeriod = $(TIMED_CLK_PERIOD);'
+bench_clock_gdm_reset_xcheck_tb.sv = --replace 'forever \#4.34 clk = ~clk;' \
+                                               'forever \#($(TIMED_CLK_PERIOD) / 2.0) clk = ~clk;'
+bench_old_period := 8.68 4.34
+
+# bench_period BENCH, copy
+bench_period = python3 scripts/bench_period.py $(1) --out $(2) $(bench_clock_$(notdir $(1))) \
+  $(addprefix --absent ,$(bench_old_period))
+
+# timed_copy BENCH: its copy at another period, none at 8.680 ns
+timed_copy         = $(if $(TIMED_CLK_PERIOD),$(TIMED_BENCH_DIR)/$(notdir $(1)))
+TIMED_BIST_BENCH   = $(filter-out $(BIST_TOP),$(BIST_BENCH)) $(or $(call timed_copy,$(BIST_TOP)),$(BIST_TOP))
+TIMED_XCHECK_BENCH = $(or $(call timed_copy,$(XCHECK_BENCH)),$(XCHECK_BENCH))
+
+# The copies are made again for every run, so that a new period or a bench
+# edit always reaches them
+$(TIMED_BENCH_DIR)/%.sv: tb/%.sv scripts/bench_period.py FORCE
+	@mkdir -p $(@D)
+	@$(call bench_period,$<,$@) > $@.log 2>&1; status=$$?; cat $@.log; exit $$status
+
 define timed_join_rule
 $(TIMED_DIR)/sdf/$(1)/top.sdf: $(call timed_sources,$(1)) $(PROOF_NETLISTS) scripts/sdf_partitions.py
 	@mkdir -p $$(@D)
@@ -341,8 +374,8 @@ proof-timed:
 # The three runs of one corner, each in its own folder of that corner
 define timed_corner_rules
 proof-timed-bist-$(1): PROOF_DIR = $(TIMED_DIR)/$(1)
-proof-timed-bist-$(1): $(TIMED_DIR)/sdf/$(1)/top.sdf
-	$$(call run_proof,bist-short,gdm_bist_netlist_tb,$$(PROOF_NETLISTS) $$(BIST_BENCH),$$(BIST_ARGS),BIST check passed,$(1))
+proof-timed-bist-$(1): $(TIMED_DIR)/sdf/$(1)/top.sdf $(call timed_copy,$(BIST_TOP))
+	$$(call run_proof,bist-short,gdm_bist_netlist_tb,$$(PROOF_NETLISTS) $$(TIMED_BIST_BENCH),$$(BIST_ARGS),BIST check passed,$(1))
 	@grep -h '^engine\|^core[0-3]  \|^frames  \|^BIST .* setting:' $$(PROOF_DIR)/bist-short/sim.log
 
 proof-timed-scan-$(1): PROOF_DIR = $(TIMED_DIR)/$(1)
@@ -350,16 +383,17 @@ proof-timed-scan-$(1): $(TIMED_DIR)/sdf/$(1)/top.sdf
 	$$(call run_proof_scan,ebro_gdm,ebro_gdm,$$(PROOF_NETLISTS),$$(TOP_CHAIN_REPORT),,$(1))
 
 proof-timed-xcheck-$(1): PROOF_DIR = $(TIMED_DIR)/$(1)
-proof-timed-xcheck-$(1): $(TIMED_DIR)/sdf/$(1)/top.sdf
-	$$(call run_proof,xcheck,gdm_reset_xcheck_tb,$$(PROOF_NETLISTS) $$(XCHECK_BENCH),$$(XCHECK_ARGS),reset check passed,$(1))
+proof-timed-xcheck-$(1): $(TIMED_DIR)/sdf/$(1)/top.sdf $(call timed_copy,$(XCHECK_BENCH))
+	$$(call run_proof,xcheck,gdm_reset_xcheck_tb,$$(PROOF_NETLISTS) $$(TIMED_XCHECK_BENCH),$$(XCHECK_ARGS),reset check passed,$(1))
 	@grep -h 'unknown in\|reset check' $$(PROOF_DIR)/xcheck/sim.log
 endef
 $(foreach corner,$(TIMED_CORNERS),$(eval $(call timed_corner_rules,$(corner))))
 
 # Each timed run on an input that it must reject: the scan shift with both
-# clocks pulsed together, and delay files with one cell renamed
+# clocks pulsed together, and delay files with one cell renamed. At another
+# period the cases of the bench copies run first.
 proof-timed-cases: CASES_DIR := $(TIMED_DIR)/cases
-proof-timed-cases: $(TIMED_DIR)/sdf/fast/top.sdf
+proof-timed-cases: $(TIMED_DIR)/sdf/fast/top.sdf $(if $(TIMED_CLK_PERIOD),proof-timed-period-cases)
 	$(call expect_failure,timed-violation,FAIL timing check violations, \
 	  $(MAKE) --no-print-directory proof-timed-scan-fast TIMED_DIR=$(TIMED_DIR) PROOF_DIR=$(CASES_DIR)/violation \
 	  SCAN_ARGS=+reg_clk_in_phase)
@@ -368,3 +402,24 @@ proof-timed-cases: $(TIMED_DIR)/sdf/fast/top.sdf
 	@sed -i '0,/(INSTANCE [^)]/s/(INSTANCE \([^)]*\))/(INSTANCE \1_renamed)/' $(CASES_DIR)/annotation/sdf/fast/u_core2.sdf
 	$(call expect_failure,timed-annotation,FAIL 1 cells not found, \
 	  $(MAKE) --no-print-directory proof-timed-xcheck-fast TIMED_DIR=$(CASES_DIR)/annotation)
+
+# Cases at another period: the copy of a bench whose clock constant was
+# edited and of one with a new delay in the old period must both be
+# refused, and the BIST run must fail at 4.000 ns, where the SRAMs miss
+# their setup checks at the slow corner.
+TIMED_SHORT_PERIOD ?= 4.000
+
+.PHONY: proof-timed-period-cases
+proof-timed-period-cases: CASES_DIR := $(TIMED_DIR)/cases
+proof-timed-period-cases:
+	@mkdir -p $(CASES_DIR)/edited $(CASES_DIR)/old-delay
+	@sed 's/ClkPeriod = 8.680;/ClkPeriod = 8.68;/' $(BIST_TOP) > $(CASES_DIR)/edited/$(notdir $(BIST_TOP))
+	$(call expect_failure,bench-constant,found 0 times, \
+	  $(call bench_period,$(CASES_DIR)/edited/$(notdir $(BIST_TOP)),$(CASES_DIR)/edited/copy.sv))
+	@sed 's/#(650_000 \* ClkPeriod)/#(650_000 * 8.680)/' $(BIST_TOP) > $(CASES_DIR)/old-delay/$(notdir $(BIST_TOP))
+	$(call expect_failure,bench-old-delay,still in, \
+	  $(call bench_period,$(CASES_DIR)/old-delay/$(notdir $(BIST_TOP)),$(CASES_DIR)/old-delay/copy.sv))
+	$(call expect_failure,short-period,FAIL timing check violations, \
+	  $(MAKE) --no-print-directory proof-timed-bist-slow TIMED_DIR=$(TIMED_DIR) PROOF_DIR=$(CASES_DIR)/short-period \
+	  TIMED_CLK_PERIOD=$(TIMED_SHORT_PERIOD) TIMED_BENCH_DIR=$(CASES_DIR)/short-period/bench)
+	@head -4 $(CASES_DIR)/short-period/bist-short/violations.tsv
