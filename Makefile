@@ -152,12 +152,11 @@ signoff-grades:
 	$(MAKE) --no-print-directory signoff SPEED_GRADE=
 	$(MAKE) --no-print-directory signoff SPEED_GRADE=125
 
-# The partition's run first, since the top level counts each partition with
-# its own run's power
+# The top level's run gives its own cells and SRAMs; the partitions' power
+# at this corner is the partition's run, four times
 power-slow:
 	$(SIGNOFF) run signoff/gdm_core$(GRADE_SUFFIX)_power_slow.toml --only power --out $(POWER_SLOW_CORE) -j $(THREADS)
-	$(SIGNOFF) run signoff/ebro_gdm$(GRADE_SUFFIX)_power_slow.toml --only power --out $(POWER_SLOW_TOP) -j $(THREADS) \
-	  -D core_report=$(POWER_SLOW_CORE)/report.json
+	$(SIGNOFF) run signoff/ebro_gdm$(GRADE_SUFFIX)_power_slow.toml --only power --out $(POWER_SLOW_TOP) -j $(THREADS)
 
 signoff-layouts: $(SIGNOFF_BUILD)
 
