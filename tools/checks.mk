@@ -281,6 +281,11 @@ JOINED_SCALE       ?= 1
 JOINED_CUT         ?=
 JOINED_SLOW_SCALE  ?= 1
 
+# One SRAM under BIST draws its slow-corner access energy (71.4 pJ for a
+# 512x64, 58.3 pJ for a 256x64) in every cycle at 1.08 V, so its current
+# follows the grade's clock
+JOINED_BIST_MA_125 := RM_IHPSG13_1P_512x64_c2_bm_bist=8.26,RM_IHPSG13_1P_256x64_c2_bm_bist=6.75
+
 # The sign-off's power runs are at the typical corner, and make power-slow
 # gives each level's run at the slow corner. Both cases take the larger of
 # each instance's two currents.
@@ -310,6 +315,7 @@ own-joined-grid: $(CORE_VIEWS) $(TOP_VIEWS)
 	  --top-power $(JOINED_TOP_POWER) --core-power $(JOINED_CORE_POWER) \
 	  --top-ir $(TOP_SIGNOFF)/ir --core-ir $(CORE_SIGNOFF)/ir \
 	  --scale $(JOINED_SCALE) $(if $(JOINED_CUT),--cut $(JOINED_CUT)) --compare --bist \
+	  $(if $(SPEED_GRADE),--bist-ma $(JOINED_BIST_MA$(GRADE_SUFFIX))) \
 	  --slow-scale $(JOINED_SLOW_SCALE) \
 	  $(if $(JOINED_SLOW_TOP_POWER),--slow-top-power $(JOINED_SLOW_TOP_POWER) --slow-core-power $(JOINED_SLOW_CORE_POWER)) \
 	  --items $(JOINED_DIR) --report $(JOINED_DIR)/joined_grid.rpt
