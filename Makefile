@@ -156,7 +156,8 @@ signoff-grades:
 # at this corner is the partition's run, four times
 power-slow:
 	$(SIGNOFF) run signoff/gdm_core$(GRADE_SUFFIX)_power_slow.toml --only power --out $(POWER_SLOW_CORE) -j $(THREADS)
-	$(SIGNOFF) run signoff/ebro_gdm$(GRADE_SUFFIX)_power_slow.toml --only power --out $(POWER_SLOW_TOP) -j $(THREADS)
+	$(SIGNOFF) run signoff/ebro_gdm$(GRADE_SUFFIX)_power_slow.toml --only power --out $(POWER_SLOW_TOP) -j $(THREADS) \
+	  -D core_report=$(POWER_SLOW_CORE)/report.json
 
 signoff-layouts: $(SIGNOFF_BUILD)
 

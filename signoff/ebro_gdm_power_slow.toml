@@ -4,10 +4,11 @@
 # Run with --only power. The workload and the layout are those of the
 # configuration ebro_gdm.toml (at 115.2 MHz); the cells are read at 1.08 V
 # and 125 C, where leakage is highest.
-# The partitions count only with what their Liberty views state here, since
-# their own runs at this corner are partial ones: their power is that of the
-# partition's slow-corner run, four times, and the joined supply grid reads
-# its instances.
+# Give the partition's slow-corner run with -D core_report=FILE. Being a
+# partial run, it does not count as the block's own, so the partitions add
+# only what their Liberty views state (nothing) and this run gives the top
+# level's own cells and SRAMs. The partitions' power is the partition's run,
+# four times, and the joined supply grid reads its instances.
 name    = "ebro_gdm-power-slow"
 include = "signoff/ebro_gdm.toml"
 
