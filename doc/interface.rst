@@ -15,7 +15,7 @@ interfaces but the register port are timed by ``clk``.
 =====================  =====  ======  ====================================
 Port                   Dir    Width   Description
 =====================  =====  ======  ====================================
-``clk``                in     1       core clock, 115.2 MHz
+``clk``                in     1       core clock, 115.2 MHz (125 MHz grade)
 ``rst_n``              in     1       core reset, asynchronous, active low
 ``reg_clk``            in     1       register clock, 25 MHz
 ``reg_rst_n``          in     1       register reset, asynchronous, low
@@ -246,7 +246,8 @@ specification*, section 6.3).
 
 Both resets are asserted asynchronously and released through a
 synchronizer. The minimum assertion of either reset is 80 ns (two
-``reg_clk`` periods, nine ``clk`` periods).
+``reg_clk`` periods, nine ``clk`` periods at 115.2 MHz and ten at
+125 MHz).
 
 * ``rst_n`` alone clears the ``clk`` domain: framing, partitions, result
   FIFOs, frame buffer, stream output (``m_axis_tvalid`` low), register file

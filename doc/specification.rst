@@ -28,7 +28,9 @@ The main figures are given in the following table.
 =============================  ================================================
 Item                           Value
 =============================  ================================================
-Core clock ``clk``             115.2 MHz, constrained at 8.680 ns
+Core clock ``clk``             115.2 MHz, constrained at 8.680 ns, and
+                               125 MHz (8.000 ns) in the speed grade of
+                               section 6.1
 Register clock ``reg_clk``     25 MHz (40 ns), asynchronous to ``clk``
 Scan shift                     20 MHz (50 ns) on both clocks
 Sweep                          2,048 bins, 16 bins per grating, 128 gratings
@@ -536,7 +538,14 @@ Mode              ``clk``       ``reg_clk``   ``test_mode``  ``scan_en``  ``mbis
 ================  ============  ============  =============  ===========  ==============
 
 Scan capture runs at speed. Setup uncertainty is 3% of each period and hold
-uncertainty is 50 ps. The register port is the only crossing between the
+uncertainty is 50 ps.
+
+The same layouts are also rated for a 125 MHz speed grade, in which ``clk``
+runs at 8.000 ns in ``func``, ``scan_capture`` and ``mbist``. Its setup
+uncertainty stays at 0.2604 ns (3.26% of its period), the port budgets stay
+the same percentages of the period, and ``reg_clk`` and scan shift keep
+their periods. The constraints take the grade's period from the variable
+``CLK_PERIOD_NS``. The register port is the only crossing between the
 clocks. Its request and acknowledge levels pass through ``gdm_sync``, and
 the address and data are held stable while the levels are synchronized.
 
@@ -553,7 +562,7 @@ synchronizers are bypassed, and the pins reset the flip-flops directly.
 The minimum assertion of either reset is 80 ns, with both clocks running.
 This is two ``reg_clk`` periods, so the ``reg_clk`` side samples a reset of
 the ``clk`` domain on at least one edge whatever the phase of the clocks. It
-is also nine ``clk`` periods, far more than the ``clk`` side needs to see the
+is also nine ``clk`` periods (ten at 8.000 ns), far more than the ``clk`` side needs to see the
 request level of a reset ``reg_clk`` side fall. Assertion clears every
 flip-flop at once, so no pipeline needs clock edges to clear.
 
@@ -847,10 +856,11 @@ simulation runs.
 The test access controller runs the engines one after another (core 0 to
 3, then the frame buffers), and each engine tests one macro at a time. The
 macros' slow-corner datasheets give 71.4 pJ (512x64) and 58.3 pJ (256x64)
-an access. All 14 macros at once at 115.2 MHz would draw about 98 mA,
+an access. All 14 macros at once at 115.2 MHz would draw about 98 mA
+(106 mA at 125 MHz),
 against about 23 mA for all SRAMs at the functional peak, and the drop at
 the macros would exceed the partition's share. One macro at a time draws at
-most 7.6 mA (a 512x64 accessed in every cycle), against about 5.4 mA for the
+most 7.6 mA (a 512x64 accessed in every cycle, 8.3 mA at 125 MHz), against about 5.4 mA for the
 SRAMs of one partition at the functional peak, while the logic around it is
 idle. The BIST supply current thus stays near the functional peak.
 
