@@ -130,7 +130,14 @@ handoff_level_inputs = $(1)/report.json $(1)/layout/final.v $(1)/layout/final.de
 HANDOFF_FLAT   := $(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),$(OWN_DIR)/flat/$(mode).$(corner).rpt))
 HANDOFF_JOINED := $(JOINED_DIR)/joined_grid.rpt $(JOINED_DIR)/VDD.items.tsv $(JOINED_DIR)/VSS.items.tsv
 
+# The 125 MHz grade's runs judge the same layouts at their own period
+HANDOFF_GRADE       ?= 125
+HANDOFF_PERIOD       = $(GRADE_PERIOD_$(HANDOFF_GRADE))
+CORE_GRADE_SIGNOFF   = $(CORE_SIGNOFF)_$(HANDOFF_GRADE)
+TOP_GRADE_SIGNOFF    = $(TOP_SIGNOFF)_$(HANDOFF_GRADE)
+
 HANDOFF_INPUTS = $(call handoff_level_inputs,$(CORE_SIGNOFF)) $(call handoff_level_inputs,$(TOP_SIGNOFF)) \
+  $(CORE_GRADE_SIGNOFF)/report.json $(TOP_GRADE_SIGNOFF)/report.json \
   $(GDM_CORE_FINAL)/gdm_core.gds $(GDM_CORE_FINAL)/gdm_core.def $(GDM_CORE_FINAL)/gdm_core.spef \
   $(EBRO_GDM_FINAL)/ebro_gdm.gds $(EBRO_GDM_FINAL)/ebro_gdm.def $(EBRO_GDM_FINAL)/ebro_gdm.spef \
   $(GDM_CORE_VIEWS)/gdm_core.lef $(GDM_CORE_VIEWS)/gdm_core_slow.lib $(GDM_CORE_VIEWS)/gdm_core_typ.lib \
@@ -144,6 +151,8 @@ HANDOFF_INPUTS = $(call handoff_level_inputs,$(CORE_SIGNOFF)) $(call handoff_lev
 # one is named.
 .PHONY: handoff-inputs
 handoff-inputs:
+	@test -z "$(SPEED_GRADE)" || { echo "hand-off: FAIL, it holds every grade, so run it without SPEED_GRADE"; exit 1; }
+	@test -n "$(HANDOFF_PERIOD)" || { echo "hand-off: FAIL, no period for the grade $(HANDOFF_GRADE)"; exit 1; }
 	@for name in GDM_CORE_FINAL EBRO_GDM_FINAL GDM_CORE_VIEWS CORE_SIGNOFF TOP_SIGNOFF OWN_DIR; do \
 	  case $$name in \
 	    GDM_CORE_FINAL) value="$(GDM_CORE_FINAL)";; EBRO_GDM_FINAL) value="$(EBRO_GDM_FINAL)";; \
@@ -172,6 +181,18 @@ handoff_put = mkdir -p $(HANDOFF_STAGE)/$$(dirname $(2)) && cp $(1) $(HANDOFF_ST
 # take SOURCE, DESTINATION: a copy, whose origin is its source
 handoff_take = $(call handoff_put,$(1),$(2),$(1))
 
+# handoff_summaries LEVEL, sign-off folder, speed grade (none for the
+# release): what the run's report says of timing, IR, DRC and LVS
+define handoff_summaries
+for check in slack:timing ir:ir drc:drc lvs:lvs; do \
+  folder=$(1)/reports/$(if $(3),grade_$(3)/)$${check#*:}; \
+  mkdir -p $(HANDOFF_STAGE)/$$folder \
+  && python3 scripts/handoff.py summary $(2)/report.json $(HANDOFF_STAGE)/$$folder/summary.txt $${check%:*} \
+  && printf '%s\t%s\n' "$$folder/summary.txt" "$(2)/report.json, check $${check%:*}" \
+       >> $(HANDOFF_WORK)/origins.tsv || exit 1; \
+done
+endef
+
 # handoff_level LEVEL, sign-off folder: netlist, parasitics and reports
 define handoff_level
 $(call handoff_take,$(2)/layout/final.v,$(1)/netlist/$(1).v)
@@ -189,32 +210,34 @@ for file in $(2)/drc/*.lyrdb; do \
   $(call handoff_take,$$file,$(1)/reports/drc/$$(basename $$file)) || exit 1; \
 done
 $(call handoff_take,$(2)/lvs/extract.log,$(1)/reports/lvs/extract.log)
-for check in slack:timing ir:ir drc:drc lvs:lvs; do \
-  python3 scripts/handoff.py summary $(2)/report.json $(HANDOFF_STAGE)/$(1)/reports/$${check#*:}/summary.txt $${check%:*} \
-  && printf '%s\t%s\n' "$(1)/reports/$${check#*:}/summary.txt" "$(2)/report.json, check $${check%:*}" \
-       >> $(HANDOFF_WORK)/origins.tsv || exit 1; \
-done
+$(call handoff_summaries,$(1),$(2),)
 python3 scripts/handoff.py netlist --def $(2)/layout/final.def --netlist $(HANDOFF_STAGE)/$(1)/netlist/$(1).v \
   --physical $(HANDOFF_STAGE)/$(1)/netlist/$(1).physical.tsv $(3)
 printf '%s\t%s\n' "$(1)/netlist/$(1).physical.tsv" "$(2)/layout/final.def, the instances that $(1).v leaves out" \
   >> $(HANDOFF_WORK)/origins.tsv
 endef
 
-# handoff_sdc LEVEL, LEF files, partition views: every mode, then the read
-# of each against the handed-off netlist
+# handoff_sdc LEVEL, LEF files, partition views, speed grade (none for the
+# release): every mode, then the read of each against the handed-off netlist
+sdc_name    = $(1)$(if $(2),_$(2))
+sdc_reports = $(1)/reports/$(if $(2),grade_$(2)/)sdc
+sdc_clock   = $(if $(1), with clk at $(GRADE_PERIOD_$(1)) ns)
+
 define handoff_sdc
-mkdir -p $(HANDOFF_STAGE)/$(1)/sdc $(HANDOFF_STAGE)/$(1)/reports/sdc
+mkdir -p $(HANDOFF_STAGE)/$(1)/sdc $(HANDOFF_STAGE)/$(call sdc_reports,$(1),$(4))
 for mode in $(FLOW_MODES); do \
-  $(call mode_sdc,$(1),$$mode,$(HANDOFF_WORK)/$(1).def,$(HANDOFF_WORK)/$(1).spef,$(2),$(3),$(HANDOFF_STAGE)/$(1)/sdc/$(1).$$mode.sdc); \
-  mv $(HANDOFF_STAGE)/$(1)/sdc/$(1).$$mode.sdc.log $(HANDOFF_WORK)/; \
-  printf '%s\t%s\n' "$(1)/sdc/$(1).$$mode.sdc" "scripts/mode_sdc.tcl, constraints/$(1).sdc in $$mode on the $(1) layout" \
+  $(call mode_sdc,$(1),$$mode,$(HANDOFF_WORK)/$(1).def,$(HANDOFF_WORK)/$(1).spef,$(2),$(3),$(HANDOFF_STAGE)/$(1)/sdc/$(call sdc_name,$(1),$(4)).$$mode.sdc,$(if $(4),$(GRADE_PERIOD_$(4)))); \
+  mv $(HANDOFF_STAGE)/$(1)/sdc/$(call sdc_name,$(1),$(4)).$$mode.sdc.log $(HANDOFF_WORK)/; \
+  printf '%s\t%s\n' "$(1)/sdc/$(call sdc_name,$(1),$(4)).$$mode.sdc" \
+    "scripts/mode_sdc.tcl, constraints/$(1).sdc in $$mode$(call sdc_clock,$(4)) on the $(1) layout" \
     >> $(HANDOFF_WORK)/origins.tsv; \
 done
 status=0; for mode in $(FLOW_MODES); do \
-  $(call check_sdc,$(1),$(HANDOFF_STAGE)/$(1)/sdc/$(1).$$mode.sdc,$(HANDOFF_STAGE)/$(1)/netlist/$(1).v,$(3)) || status=1; \
-done > $(HANDOFF_STAGE)/$(1)/reports/sdc/read.log 2>&1; \
-grep -h '^SDC read\|^  ' $(HANDOFF_STAGE)/$(1)/reports/sdc/read.log; \
-printf '%s\t%s\n' "$(1)/reports/sdc/read.log" "scripts/check_sdc.tcl on $(1)/sdc against $(1)/netlist/$(1).v" \
+  $(call check_sdc,$(1),$(HANDOFF_STAGE)/$(1)/sdc/$(call sdc_name,$(1),$(4)).$$mode.sdc,$(HANDOFF_STAGE)/$(1)/netlist/$(1).v,$(3)) || status=1; \
+done > $(HANDOFF_STAGE)/$(call sdc_reports,$(1),$(4))/read.log 2>&1; \
+grep -h '^SDC read\|^  ' $(HANDOFF_STAGE)/$(call sdc_reports,$(1),$(4))/read.log; \
+printf '%s\t%s\n' "$(call sdc_reports,$(1),$(4))/read.log" \
+  "scripts/check_sdc.tcl on $(1)/sdc$(if $(4),/$(call sdc_name,$(1),$(4)).*.sdc) against $(1)/netlist/$(1).v" \
   >> $(HANDOFF_WORK)/origins.tsv; \
 exit $$status
 endef
@@ -245,6 +268,8 @@ handoff: handoff-inputs
 	@cp $(EBRO_GDM_FINAL)/ebro_gdm.def $(EBRO_GDM_FINAL)/ebro_gdm.spef $(HANDOFF_WORK)/
 	@$(call handoff_level,gdm_core,$(CORE_SIGNOFF),)
 	@$(call handoff_level,ebro_gdm,$(TOP_SIGNOFF),--instances $(filter gdm_core=%,$(TOP_MACROS)))
+	@$(call handoff_summaries,gdm_core,$(CORE_GRADE_SIGNOFF),$(HANDOFF_GRADE))
+	@$(call handoff_summaries,ebro_gdm,$(TOP_GRADE_SIGNOFF),$(HANDOFF_GRADE))
 	@for file in $(HANDOFF_FLAT); do \
 	  $(call handoff_take,$$file,flat/$$(basename $$file)) || exit 1; \
 	done
@@ -259,6 +284,11 @@ handoff: handoff-inputs
 	python3 scripts/handoff.py verify $(TOP_SIGNOFF)/report.json \
 	  $(HANDOFF_STAGE)/ebro_gdm/gds/ebro_gdm.gds $(HANDOFF_WORK)/ebro_gdm.def $(HANDOFF_STAGE)/gdm_core/gds/gdm_core.gds \
 	  $(HANDOFF_STAGE)/gdm_core/lef/gdm_core.lef $(HANDOFF_STAGE)/gdm_core/lib/gdm_core_*.lib || status=1; \
+	python3 scripts/handoff.py verify $(CORE_GRADE_SIGNOFF)/report.json \
+	  $(HANDOFF_STAGE)/gdm_core/gds/gdm_core.gds $(HANDOFF_WORK)/gdm_core.def || status=1; \
+	python3 scripts/handoff.py verify $(TOP_GRADE_SIGNOFF)/report.json \
+	  $(HANDOFF_STAGE)/ebro_gdm/gds/ebro_gdm.gds $(HANDOFF_WORK)/ebro_gdm.def $(HANDOFF_STAGE)/gdm_core/gds/gdm_core.gds \
+	  $(HANDOFF_STAGE)/gdm_core/lef/gdm_core.lef $(HANDOFF_STAGE)/gdm_core/lib/gdm_core_*.lib || status=1; \
 	python3 scripts/handoff.py fresh --than $(CORE_SIGNOFF)/report.json $(TOP_SIGNOFF)/report.json \
 	  --files $(HANDOFF_FLAT) $(HANDOFF_JOINED) $(MASK_OUT)/changed_masks.txt || status=1; \
 	exit $$status
@@ -270,6 +300,9 @@ handoff: handoff-inputs
 	@echo "hand-off: standalone SDC of every mode, read back against the final netlists"
 	@$(call handoff_sdc,gdm_core,$(CORE_LEFS),)
 	@$(call handoff_sdc,ebro_gdm,$(call top_lefs,$(HANDOFF_STAGE)/gdm_core/lef/gdm_core.lef),$(HANDOFF_STAGE)/gdm_core/lib)
+	@echo "hand-off: the same at the $(HANDOFF_GRADE) MHz grade's period of $(HANDOFF_PERIOD) ns"
+	@$(call handoff_sdc,gdm_core,$(CORE_LEFS),,$(HANDOFF_GRADE))
+	@$(call handoff_sdc,ebro_gdm,$(call top_lefs,$(HANDOFF_STAGE)/gdm_core/lef/gdm_core.lef),$(HANDOFF_STAGE)/gdm_core/lib,$(HANDOFF_GRADE))
 
 	@echo "hand-off: abstract and timing views of ebro_gdm, one session a corner"
 	@. $(call flow_views,ebro_gdm) && LEF_FILES="$(call top_lefs,$(HANDOFF_STAGE)/gdm_core/lef/gdm_core.lef)" \
@@ -294,7 +327,9 @@ handoff: handoff-inputs
 	@$(call handoff_put,$(HANDOFF_WORK)/views/ebro_gdm.lef,ebro_gdm/lef/ebro_gdm.lef,flow/common/abstract.tcl on the ebro_gdm layout)
 
 	@python3 scripts/handoff.py manifest $(HANDOFF_STAGE) --origins $(HANDOFF_WORK)/origins.tsv \
-	  --run gdm_core=$(CORE_SIGNOFF)/report.json --run ebro_gdm=$(TOP_SIGNOFF)/report.json
+	  --run gdm_core=$(CORE_SIGNOFF)/report.json --run ebro_gdm=$(TOP_SIGNOFF)/report.json \
+	  --run gdm_core_$(HANDOFF_GRADE)=$(CORE_GRADE_SIGNOFF)/report.json \
+	  --run ebro_gdm_$(HANDOFF_GRADE)=$(TOP_GRADE_SIGNOFF)/report.json
 	@rm -rf $(HANDOFF_DIR) && mv $(HANDOFF_STAGE) $(HANDOFF_DIR)
 	@echo "hand-off: $(HANDOFF_DIR) in $$(( $$(date +%s) - $$(cat $(HANDOFF_WORK)/start) )) s"
 
@@ -311,3 +346,7 @@ handoff-cases:
 	  python3 scripts/handoff.py verify $(CORE_SIGNOFF)/report.json tests/cases/handoff/gdm_core.def)
 	$(call expect_failure,handoff-missing,missing, \
 	  $(MAKE) --no-print-directory handoff-inputs JOINED_DIR=$(CASES_DIR)/no-joined-grid)
+	$(call expect_failure,handoff-grade-missing,missing .*_90/report.json, \
+	  $(MAKE) --no-print-directory handoff-inputs HANDOFF_GRADE=90 GRADE_PERIOD_90=11.111)
+	$(call expect_failure,handoff-confirm,differs from, \
+	  python3 scripts/handoff.py confirm tests/cases/handoff/altered.manifest.tsv --inputs runs/release-1.2.inputs.tsv)
