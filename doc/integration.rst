@@ -97,7 +97,18 @@ test          ``test_mode``, ``scan_en``,         ``clk``      south,    as the 
 
 The port registers sit within 300 ps of the mean register arrival, which is
 about 4.5 ns after the ``clk`` pin at the slow corner (run
-signoff-ebro_gdm-4) and at most 5.1 ns.
+signoff-ebro_gdm-4) and at most 5.1 ns. The farthest from the mean is
+``u_stream_out.m_axis_tvalid``, 287 ps early at the slow corner, behind its
+own clock gate. The mean is that of all ``clk`` registers of both levels,
+which the partitions' registers behind the long trunks pull about 0.2 ns
+later than the top level's own. The latest port register,
+``g_bin[0].u_bin_port.input_valid``, is 83 ps late.
+
+The hold margin at the bin inputs is the smallest of the block, +0.029 ns
+at the fast corner in every mode. Its path runs from ``s1_axis_tlast`` to
+``g_bin[1].u_bin_port.input_last``, whose clock comes through the bin
+port's input clock gate and its tree 0.243 ns after the register that the
+port delays refer to, against 0.223 ns of data path from the pin.
 The chip's registers that face the block must be clocked at that mean
 arrival, which the Liberty views give as the latency of each port's clock.
 
@@ -399,7 +410,70 @@ revision of its metal layers. In the system, a run in which the alignment
 drops a head sets one of FRAMING bits 11:8 in a release 1.2 part and leaves
 them 0 in a release 1.1 part.
 
-13. Delay files and timed simulation
+13. The 125 MHz speed grade
+===========================
+
+The release 1.2 parts are also rated for a 125 MHz core clock, for an
+interrogator whose 250 MS/s converter hands over one bin per core every
+8.000 ns. The grade uses the same masks and behaves as the 115.2 MHz part
+in every cycle. Only the period of ``clk`` in ``func``, ``scan_capture``
+and ``mbist`` changes, and the port budgets follow it as percentages. The
+setup uncertainty stays at 0.2604 ns. The grade's SDC files are
+``views/LEVEL_125.MODE.sdc``, and in the hand-off ``LEVEL/sdc/LEVEL_125.MODE.sdc``.
+
+The port budgets at both periods are given in the following table. The
+hold side stays 0 ns at both.
+
+============================  ===========  ============  ============
+Ports                         Share        115.2 MHz     125 MHz
+============================  ===========  ============  ============
+``clk`` period                --           8.680 ns      8.000 ns
+bins, input                   45%          3.906 ns      3.600 ns
+stream out, output            40%          3.472 ns      3.200 ns
+``m_axis_tready``, input      40%          3.472 ns      3.200 ns
+test controls and status      50%          4.340 ns      4.000 ns
+scan ports outside shift      5%           0.434 ns      0.400 ns
+register port                 50% of 40    20.0 ns       20.0 ns
+                              ns
+scan shift                    40% of 50    20.0 ns       20.0 ns
+                              ns
+============================  ===========  ============  ============
+
+The power of the sustained workload and the supply current at both clocks
+are given in the following table. The slow corner is 1.08 V and 125 C,
+where leakage is highest. At the slow corner the top level's run gives its
+own cells and SRAMs and the partition's run is counted four times.
+
+===================  ===================  ===================  ===================  ===================
+Clock                Typical power        Typical current      Slow-corner power    Slow-corner current
+===================  ===================  ===================  ===================  ===================
+115.2 MHz            72.08 mW             60.1 mA at 1.20 V    59.70 mW             55.3 mA at 1.08 V
+125 MHz              78.20 mW             65.2 mA at 1.20 V    64.76 mW             60.0 mA at 1.08 V
+===================  ===================  ===================  ===================  ===================
+
+The chip's supply must deliver the larger current of each clock with the
+1.25 margin of the specification, and the taps of section 5 scale with it.
+BIST draws about 8.3 mA at 125 MHz for a 512x64 macro under test, against
+7.6 mA at 115.2 MHz.
+
+A part is sold as 125 MHz when it passes the test program of the
+115.2 MHz part with the at-speed clocks at 8.000 ns: scan capture and
+memory BIST at 8.000 ns, scan shift at 20 MHz as before, and the
+functional test at 8.000 ns. The sign-off times scan capture and BIST at
+8.000 ns at the slow corner, and the timed simulations of BIST, the reset
+and the shift pass at 8.000 ns at both corners. No part has been tested.
+
+The shortest ``clk`` period that the layouts meet at the slow corner with
+every margin is 7.690 ns (130.0 MHz), set by the top level's alignment FIFO
+path from ``u_align.g_fifo[0].entry[0][8]`` to
+``u_align.g_fifo[3].entry[0][1]``. The partition alone meets 7.346 ns
+(136.1 MHz), set by the CORDIC path from stage 3 to stage 4 of
+``y_stage[20]``. Both figures are computed from the worst setup paths of
+each mode and confirmed by a slack run at that period (runs fmax-ebro_gdm-1,
++0.0002 ns, and fmax-gdm_core-1, +0.0008 ns). They are datasheet figures,
+not a grade.
+
+14. Delay files and timed simulation
 ====================================
 
 ``make sdf`` writes SDF files of both levels' final layouts at the slow and
@@ -414,10 +488,10 @@ scan input is selected. The tester needs no such phase, since with
 ``scan_en`` high a flip-flop takes its scan input, and a change of its
 functional input near the clock edge is not captured.
 
-14. Known limitations
+15. Known limitations
 =====================
 
-The limitations known at release 1.2 are given in the following table.
+The limitations known at release 1.3 are given in the following table.
 
 ====================================  ==========================================================
 Item                                  Figure or cause
@@ -428,15 +502,23 @@ clock insertion delay                 4.80 ns against 5.1 ns, and the port regis
                                       ns of their mean against 0.30 ns
 joined grid                           a resistive model with the LEF's resistances, raised to
                                       125 C for the slow case with the kit's coefficients and a
-                                      handbook figure for the vias; the typical corner's
-                                      currents in both cases; via arrays as single resistors;
+                                      handbook figure for the vias; in both cases the larger
+                                      of each instance's typical and slow-corner currents;
+                                      via arrays as single resistors;
                                       the partition's power run copied into all four partitions;
                                       SRAM currents from Liberty, below the datasheet's
 BIST supply                           a bound (each SRAM in turn at its every-cycle current, the
                                       rest at the functional peak), not a simulation
 timed simulation                      one corner per SDF file without derating; the partitions'
                                       delays with the constraints' drivers and loads; BIST full,
-                                      faults, scan capture and functional traffic not timed
+                                      faults, scan capture and functional traffic not timed; the
+                                      flow's parasitics behind the SDF carry a tenth of the LEF's
+                                      via resistance, so its delays are short; at 8.000 ns
+                                      ``reg_clk`` (40 ns) keeps one phase to ``clk``
+speed grade                           125 MHz from the sign-off's slow corner and the timed runs
+                                      only; no part has been tested at either clock; Fmax is a
+                                      projection confirmed by one slack run a level, without the
+                                      other checks at that period
 DRC                                   metal fill and density are not run; the kit's extra rules
                                       at the top level (``signoff/ebro_gdm_drc.toml``) pass only
                                       with the partition's signed-off run in the build folder,

@@ -191,8 +191,13 @@ hold slack of the table above. The clock gate's own clock pin moved by 3 ps
 (3.618 to 3.621 ns), and its enable is the row of the table. The sign-off's
 ``clocks`` and ``electrical`` checks passed on the release layout.
 
-The reset net ``net4673``, which took one new flip-flop, reads a removal
-slack of -0.249 ns on the base layers and -0.262 ns on the release layout in
-this session, which derates the clock paths of port delays and resets
-differently from the sign-off. The sign-off's hold check of the release
-layout passed in every mode (+0.029 ns, section 4).
+The reset net ``net4673``, which took one new flip-flop, first read a
+removal slack of -0.249 ns on the base layers and -0.262 ns on the release
+layout in this session. The session had read the constraints as if the
+clock tree were ideal, so in scan shift the reset port's delay counted from
+the ideal clock edge rather than from the registers' mean clock arrival.
+With the tree taken as built, as the sign-off takes it, the net's worst
+removal is +0.604 ns on the base layers and +0.592 ns on the release layout
+(functional mode, fast corner), and the sign-off gives +0.576 ns for the
+release layout. The sign-off's recovery and removal of the net's flip-flops
+in every mode are given in *Release 1.3*, section 4.
