@@ -41,8 +41,29 @@ step() {
 placed=$PWD/build/gdm_core/flow/results/ihp-sg13g2/gdm_core/base
 placed_real=$(realpath -m build)/gdm_core/flow/results/ihp-sg13g2/gdm_core/base
 
+# every sign-off configuration, and the speed grade's design descriptions
+# against the release's; a grade description with another period must fail
+check_configs() {
+  local file
+  for file in signoff/*.toml; do
+    case $file in *.common.toml) continue ;; esac
+    echo "$file"
+    signoff validate "$file" || return 1
+  done
+  python3 scripts/grade_design.py design.json 8.000 designs/ebro_gdm_125.json --check || return 1
+  python3 scripts/grade_design.py designs/gdm_core.json 8.000 designs/gdm_core_125.json --check || return 1
+  sed 's/"period_ns": 8.0,/"period_ns": 8.1,/' designs/gdm_core_125.json > "$LOG_DIR/grade_bad.json"
+  if python3 scripts/grade_design.py designs/gdm_core.json 8.000 "$LOG_DIR/grade_bad.json" --check; then
+    echo "configs: a grade description with another period passed"
+    return 1
+  fi
+}
+
 # reference model
 step model python3 -m pytest -q tests/model
+
+# configurations
+step configs check_configs
 
 # sources, testbench, coverage and mutants of both levels
 step bench-gdm_core signoff run signoff/gdm_core.toml --only "$BENCH_CHECKS" \
@@ -62,6 +83,11 @@ step equiv-gdm_core make "$placed/3_place.v" equiv-netlist NETLIST="$placed_real
 # constraints of both levels, the top on its synthesized netlist
 step early-gdm_core make early-gdm_core THREADS="$THREADS"
 step early-ebro_gdm make early-ebro_gdm EARLY_ebro_gdm=build/ebro_gdm/synth/ebro_gdm.v THREADS="$THREADS"
+
+# the same in the 125 MHz grade, at clk 8.000 ns
+step early-gdm_core_125 make early-gdm_core SPEED_GRADE=125 THREADS="$THREADS"
+step early-ebro_gdm_125 make early-ebro_gdm SPEED_GRADE=125 EARLY_ebro_gdm=build/ebro_gdm/synth/ebro_gdm.v \
+  THREADS="$THREADS"
 
 echo
 if [ "$failed" -gt 0 ]; then
