@@ -132,12 +132,13 @@ equiv-netlist: build/$(LEVEL)/synth/$(LEVEL).v
 # ============================================================================
 # Constraints of each level on its placed database, or on its netlist where
 # the flow has not placed it. The flow's make include may name a DEF here.
+# SPEED_GRADE=125 takes the grade's configurations.
 EARLY_gdm_core ?= $(CORE_SYNTH)/gdm_core.v
 EARLY_ebro_gdm ?= $(TOP_SYNTH)/ebro_gdm.v
 
 .PHONY: early-gdm_core early-ebro_gdm
 early-gdm_core: $(EARLY_gdm_core)
-	$(SIGNOFF) run signoff/gdm_core.toml --early $< --out build/signoff-early-gdm_core -j $(THREADS)
+	$(SIGNOFF) run signoff/gdm_core$(GRADE_SUFFIX).toml --early $< --out build/signoff-early-gdm_core$(GRADE_SUFFIX) -j $(THREADS)
 
 early-ebro_gdm: $(EARLY_ebro_gdm)
-	$(SIGNOFF) run signoff/ebro_gdm.toml --early $< --out build/signoff-early-ebro_gdm -j $(THREADS)
+	$(SIGNOFF) run signoff/ebro_gdm$(GRADE_SUFFIX).toml --early $< --out build/signoff-early-ebro_gdm$(GRADE_SUFFIX) -j $(THREADS)
