@@ -23,8 +23,9 @@ design specification*.
 =================
 
 The views are built by ``make handoff`` into ``build/handoff`` from the
-signed-off runs of both levels, and ``MANIFEST.tsv`` gives each file with
-its level, its sign-off run, the commit and its checksum. The target fails
+signed-off runs of both levels in both speed grades, and ``MANIFEST.tsv``
+gives each file with its level, its sign-off run, the commit and its
+SHA-256 checksum. The manifest of each release is committed in ``runs/``. The target fails
 where a layout differs from the one that its sign-off judged. The views
 are given in the following table.
 
