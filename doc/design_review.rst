@@ -246,9 +246,9 @@ in the same form.
 Case    Failing case                          Severity   Fix or reason for none                    Covered by
 ======  ====================================  =========  ========================================  ====================================
 W21     The slack table of the metal-only     minor      Fixed. The table's session reads the      make eco-paths against the
-        change showed a removal of -0.262 ns             constraints with the tree built. The net  sign-off's sta.tsv of every mode and
-        on the reset net net4673, because                reads +1.498 ns in scan shift at the      corner (runs/release-1.3.rst)
-        its session read the constraints as             fast corner, and the sign-off gives
+        change showed a removal of -0.262 ns             constraints with the tree built. The net  sign-off's sta.tsv of every mode
+        on the reset net net4673, because                reads +1.498 ns in scan shift at the      and corner (runs/release-1.3.rst)
+        its session read the constraints as              fast corner, and the sign-off gives
         if the clock tree were ideal, so the             +1.481 ns and +0.576 ns worst over the
         reset port's delay counted from the              net's flip-flops.
         ideal edge in scan shift.
@@ -257,13 +257,13 @@ W22     The flow's parasitics carry a tenth   minor      None in release 1.3, wh
         flow's own timing, the slack table               parasitics, and the timed runs rest on    0.11 ns of the sign-off)
         of the metal-only change and the SDF             the sign-off's timing for margin.
         of the timed runs read short delays.
-W23     After a constraint edit the           minor      Fixed. The base layers follow the         make signoff-layouts after the
-        metal-only build cleared the flow's              flow's stage stamps, and the change       grade's constraint edit (netlists,
-        results and then found no start                  stage follows the base layers.            DEF and views byte-equal to release
+W23     After a constraint edit the           minor      Fixed. The base layers follow the flow's  make signoff-layouts after the
+        metal-only build cleared the flow's                    stage stamps, and the change stage        grade's constraint edit (netlists,
+        results and then found no start                  follows the base layers.                  DEF and views byte-equal to release
         database for the change stage.                                                             1.2)
-W24     A top-level configuration that        minor      Fixed. Each configuration names its own   every top-level run of release 1.3
-        named its modes twice (in the shared             modes, and the shared part none.
-        part and its own) passed ``signoff
+W24     A top-level configuration that named  minor      Fixed. Each configuration names its own   every top-level run of release 1.3
+        its modes twice (in the shared part              modes, and the shared part none.
+        and its own) passed ``signoff
         validate`` and stopped every run.
 W25     The top level's slow-corner power     minor      None. The partition's slow-corner run is  make power-slow;
         run counts the partitions with their             counted four times in the records, and    runs/release-1.3.rst
@@ -273,10 +273,10 @@ W26     At 8.000 ns the 40 ns ``reg_clk``     minor      None. Runs with ``reg_c
         keeps one phase to ``clk`` in the                to 7.5 ns gave no violation, but they     runs/release-1.3.rst
         timed runs, where 8.680 ns let it                are not part of the make target.
         drift.
-W27     The 125 MHz grade and Fmax rest on    minor      None. The sign-off's slow corner with     both grades' release runs; fmax
-        timing at the slow corner and the                OCV and the setup uncertainty of 0.2604   runs
-        timed runs; Fmax was confirmed by a              ns are the margins of the
-        slack run alone, without the other               specification.
+W27     The 125 MHz grade and Fmax rest on    minor      None. The sign-off's slow corner with     both grades' release runs; fmax runs
+        timing at the slow corner and the                OCV and the setup uncertainty of 0.2604
+        timed runs; Fmax was confirmed by a              ns are the margins of the specification.
+        slack run alone, without the other
         checks at its period.
 ======  ====================================  =========  ========================================  ====================================
 

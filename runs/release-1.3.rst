@@ -24,14 +24,15 @@ the budgets that follow it. ``make signoff`` signs off the 115.2 MHz
 release and ``make signoff SPEED_GRADE=125`` the grade, both levels, the
 own checks and the test proofs; ``make signoff-grades`` runs both.
 
-The constraint edit made the flow place and route both levels again. The
+The constraint edit made the flow place and route both levels again (run
+layouts-1.3-2, ``make signoff-layouts THREADS=8``, 6 min 13 s). The
 netlists, DEF files, partition views and mode SDC files came out equal byte
 for byte to those that the release 1.2 release runs hashed, and the GDS
 files differ only in their date records. ``make mask-compare`` in equality
 mode found all 40 layers of the top level's GDS equal to the GDS handed off
-with release 1.2 (run mask-1.2-2, 233 s). The first attempt stopped at the
-metal-only change stage, which found no start database after the flow had
-cleared its results (design review, W23).
+with release 1.2 (run mask-1.2-2, 233 s). The first attempt (layouts-1.3-1) stopped
+at the metal-only change stage, which found no start database after the
+flow had cleared its results (design review, W23).
 
 2. Runs
 =======
@@ -143,15 +144,15 @@ by ``make power-slow``. The figures are given in the following table. The
 top level's slow-corner run counts the partitions by their Liberty views
 alone (W25), so its total adds the partition's slow-corner run four times.
 
-=======================  =============  =============  =============  =============
-Figure                   115.2 MHz typ  115.2 MHz slow 125 MHz typ    125 MHz slow
-=======================  =============  =============  =============  =============
-partition                15.70 mW       12.99 mW       17.04 mW       14.09 mW
-partition leakage        0.005 mW       0.023 mW       0.005 mW       0.023 mW
-top level's own          9.26 mW        7.74 mW        10.05 mW       8.39 mW
-whole block              72.08 mW       59.70 mW       78.20 mW       64.76 mW
-supply current           60.1 mA        55.3 mA        65.2 mA        60.0 mA
-=======================  =============  =============  =============  =============
+===================  ==================  ==================  ==================  ==================
+Figure               115.2 MHz, typical  115.2 MHz, slow     125 MHz, typical    125 MHz, slow
+===================  ==================  ==================  ==================  ==================
+partition            15.70 mW            12.99 mW            17.04 mW            14.09 mW
+partition leakage    0.005 mW            0.023 mW            0.005 mW            0.023 mW
+top level's own      9.26 mW             7.74 mW             10.05 mW            8.39 mW
+whole block          72.08 mW            59.70 mW            78.20 mW            64.76 mW
+supply current       60.1 mA             55.3 mA             65.2 mA             60.0 mA
+===================  ==================  ==================  ==================  ==================
 
 Leakage is about five times higher at the slow corner, but it is a small
 part of the total, and the dynamic power falls with the supply, so the
