@@ -258,7 +258,7 @@ W22     The flow's parasitics carry a tenth   minor      None in release 1.3, wh
         of the metal-only change and the SDF             the sign-off's timing for margin.
         of the timed runs read short delays.
 W23     After a constraint edit the           minor      Fixed. The base layers follow the flow's  make signoff-layouts after the
-        metal-only build cleared the flow's                    stage stamps, and the change stage        grade's constraint edit (netlists,
+        metal-only build cleared the flow's              stage stamps, and the change stage        grade's constraint edit (netlists,
         results and then found no start                  follows the base layers.                  DEF and views byte-equal to release
         database for the change stage.                                                             1.2)
 W24     A top-level configuration that named  minor      Fixed. Each configuration names its own   every top-level run of release 1.3
