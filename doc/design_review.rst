@@ -187,13 +187,12 @@ in the same form.
 ======  ====================================  =========  ========================================  ====================================
 Case    Failing case                          Severity   Fix or reason for none                    Covered by
 ======  ====================================  =========  ========================================  ====================================
-W13     A register access acknowledged just   serious    The host drops reg_req at least one       make mutant-proofs (the reg_port
-        before rst_n is carried out again                reg_clk period before rst_n is released   proof without the host's rule finds
-        after the release when the host                  (*Ebro-GDM interface*, section 5, and     the repeat)
-        still holds reg_req, because the                 *Ebro-GDM design specification*, section
-        request synchronizer resets to 0 and             6.3). The RTL is left for the next
-        its armed check then passes.                     base-layer revision, since release 1.2
-                                                         changes metal only.
+W13     A register access acknowledged just   serious    Fixed in release 2.0. A core reset        +test=regresets (25 errors on
+        before rst_n is carried out again                clears the request level at once in       release 1.3's port, none on 2.0's);
+        after the release when the host                  every state, and a level held through     make mutant-proofs (reg_port_release,
+        still holds reg_req, because the                 either reset is not taken again           without the host's rule); both
+        request synchronizer resets to 0 and             (*Ebro-GDM design specification*,         grades' release runs of 2.0
+        its armed check then passes.                     section 6.3). The host's rule is gone.
 W14     The flow's SRAM views with clock      minor      A view is replaced only when its content  make final-ebro_gdm twice with
         lead were written again by date                  changes.                                  flow.mk touched between (no stage
         after every edit of flow.mk, which                                                         redone)
@@ -279,6 +278,69 @@ W27     The 125 MHz grade and Fmax rest on    minor      None. The sign-off's sl
         slack run alone, without the other
         checks at its period.
 ======  ====================================  =========  ========================================  ====================================
+
+6. Review of the register port for release 2.0
+==============================================
+
+Before the register port's RTL was changed for release 2.0, its new reset
+text and the crossing as first proposed went to a reviewer who had no part
+in the design and read only the requirements, that text and the port's
+RTL. The reviewer worked each reset, alone and together, through every
+``reg_clk`` cycle of a transfer in a simulation of the port with a stub
+partition, at both clk periods and several phases (16,848 cases a sweep).
+The faults given in the following table were found. Fixes marked RTL are in
+the released ``gdm_reg_port``. Metastability was modelled by one inserted
+delay only, and no timed simulation was part of the review.
+
+======  ====================================  =========  ========================================  ====================================
+Case    Failing case                          Severity   Fix                                       Covered by
+======  ====================================  =========  ========================================  ====================================
+R1      A request raised less than a          serious    RTL. A flip-flop without reset records    +test=regresets (reg_rst_n and both
+        ``reg_clk`` cycle before                         whether ``reg_req`` was low at an edge    resets with a host that holds the
+        ``reg_rst_n``, not yet taken, is                 while the register side is in reset; a    level), make mutant-proofs
+        carried out after the release while              level high at every such edge is not      (reg_port_release)
+        the host holds it, where the text                taken (*Ebro-GDM design specification*,
+        said such a level is not taken; a                section 6.3).
+        host that then raised it again wrote
+        ``CORE_DATA`` twice.
+R2      ``rst_n`` falling 100 ps before an    serious    RTL. The state alone reads the core       +test=regresets, make mutant-proofs
+        edge cleared the taken-level flag                reset as it arrives, and the flag         (reg_port_release); the reset's
+        while the state stayed idle, so a                follows the state. The states are         arrival at an edge is not simulated
+        request raised with the reset was                encoded so that a reset ends a request
+        never taken and the host waited for              with one bit (``reg_ack`` is that bit),
+        ever. The same term chose                        and ``reg_rdata`` is 0 while a request
+        ``reg_rdata``, which could load a                is outstanding.
+        mix of 0 and the read value.
+R3      ``reg_rst_n`` asserted 0.5 ns before  serious    Text. A request held back by BIST is      none; the window is two ``clk``
+        BIST ended let a held write through,             dropped only if BIST is still running     cycles (*Ebro-GDM interface*,
+        which the text said was never                    when the cancel reaches the ``clk``       section 6)
+        carried out, so a host wrote                     domain, and a host reads ``CORE_ADDR``
+        ``CORE_DATA`` twice.                             before it repeats a ``CORE_DATA``
+                                                         access.
+R4      A read raised half a nanosecond       minor      Text. A request is taken when the         +test=regresets (reset one cycle
+        before ``rst_n`` waited and returned             port's state has left idle; one not yet   before the request, both outcomes
+        its data, where the text said                    taken waits.                              allowed)
+        ``reg_rdata`` 0 for an outstanding
+        request.
+R5      The interface said a request raised   minor      Text. The interface takes the             +test=resets
+        in ``reg_rst_n`` waits until the                 specification's wording.
+        ``clk`` side is idle, while it waits
+        until that side's acknowledge has
+        fallen.
+R6      A taken-level flag that powers up at  minor      Text. The host holds ``reg_req`` low      none (a power-up state; the
+        1 lets a level held through the                  until the power-up resets are released.   sign-off's random starts hold
+        power-up reset be taken.                                                                   ``reg_req`` low)
+R7      A ``CORE_DATA`` write cut by          minor      Text, as R3.                              none
+        ``reg_rst_n`` and done, then
+        repeated by the host, wrote two
+        words.
+======  ====================================  =========  ========================================  ====================================
+
+The reviewer also noted that the ``clk`` side's armed check, which waits
+for the request level to be seen low after its reset, never blocks once
+the request flip-flop is cleared by the core reset, and that in test mode
+the synchronizers' bypass moves the window of R1.
+
 
 6. Mutant survivors of releases 1.2 and 1.3
 ===========================================

@@ -236,10 +236,12 @@ The register port uses a four-phase handshake on ``reg_clk``: the host
 raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable,
 ``reg_ack`` rises when the access is done (``reg_rdata`` is valid while it
 is high), the host drops ``reg_req`` and ``reg_ack`` falls. The host raises
-the next request only after ``reg_ack`` has fallen. If ``rst_n`` is
-asserted while ``reg_ack`` is high, the host drops ``reg_req`` at least one
-``reg_clk`` period before ``rst_n`` is released (*Ebro-GDM design
-specification*, section 6.3).
+the next request only after ``reg_ack`` has fallen. The port takes a
+request only when ``reg_req`` has been low at a ``reg_clk`` edge since the
+last request that it took, so a request level that the host still holds
+after a reset is never carried out a second time. ``reg_rdata`` is 0 while
+``reg_ack`` is low. The outcome of a transfer that a reset meets is given
+in *Ebro-GDM design specification*, section 6.3.
 
 6. Resets
 =========
@@ -252,15 +254,29 @@ synchronizer. The minimum assertion of either reset is 80 ns (two
 * ``rst_n`` alone clears the ``clk`` domain: framing, partitions, result
   FIFOs, frame buffer, stream output (``m_axis_tvalid`` low), register file
   (enables off, reference marked not loaded, history-valid flags clear).
-  A register request outstanding when ``rst_n`` is asserted is ended with
-  ``reg_ack`` and ``reg_rdata`` 0, and a write may or may not have been
-  done. A request made while the ``clk`` domain is in reset waits until it
+  A register request that the port has taken and not yet acknowledged is
+  ended with ``reg_ack`` and ``reg_rdata`` 0, and a write may or may not
+  have been done. An acknowledged request keeps ``reg_ack`` and
+  ``reg_rdata`` until the host drops ``reg_req``, and is not carried out
+  again. A request made while the ``clk`` domain is in reset waits until it
   is released.
 * ``reg_rst_n`` alone clears the ``reg_clk`` side of the register port.
   ``reg_ack`` falls, an outstanding request is cancelled in the ``clk``
-  domain (a request held back by BIST is never carried out) and its reply
-  is discarded. New requests wait until the ``clk`` side is idle.
-* Both together clear everything.
+  domain and its reply is discarded. A write that has started may or may
+  not be done, and a request held back by BIST is dropped only if BIST is
+  still running when the cancel reaches the ``clk`` domain. A request level
+  that stays high through the reset is not taken: the host drops
+  ``reg_req`` and raises it again for a new access. A request raised during
+  the reset waits until the ``clk`` side's acknowledge has fallen, and is
+  then carried out.
+* Both together clear everything, and a register request behaves as under
+  ``reg_rst_n``.
+
+Both resets are asserted at power-up, and the host holds ``reg_req`` low
+until they are released, since a level that is high throughout the
+power-up reset may be taken. An access that a reset cut may have been
+done, so a host that repeats a ``CORE_DATA`` access reads ``CORE_ADDR``
+first.
 
 7. Memory BIST
 ==============

@@ -575,24 +575,32 @@ Reset                 Effect
                       FIFOs, frame buffer, stream output (``m_axis_tvalid``
                       low), register file (enables off, references marked not
                       loaded, history-valid flags clear) and the BIST engines.
-                      A register request outstanding when ``rst_n`` is asserted
-                      is ended with ``reg_ack`` and ``reg_rdata`` 0, and a
-                      write may or may not have been done. A request made while
-                      the ``clk`` domain is in reset waits until it is
-                      released.
+                      A register request that the port has taken and not yet
+                      acknowledged is ended with ``reg_ack`` and
+                      ``reg_rdata`` 0, and a write may or may not have been
+                      done. An acknowledged request is not carried out
+                      again. A request made while the ``clk`` domain is in
+                      reset waits until it is released.
 ``reg_rst_n`` alone   Clears the ``reg_clk`` side of the register port.
                       ``reg_ack`` falls, an outstanding request is cancelled in
-                      the ``clk`` domain (a request held back by BIST is never
-                      carried out) and its reply is discarded. New requests
-                      wait until the ``clk`` side is idle.
+                      the ``clk`` domain and its reply is discarded. A request
+                      level that stays high through the reset is not taken.
+                      New requests wait until the ``clk`` side is idle.
 both together         Clear everything.
 ====================  ==========================================================
 
-Two rules keep the register port consistent across a reset of one side.
+Four rules keep the register port consistent across a reset of one side.
 The ``clk`` side cancels a request when the synchronized request level
 falls before the access is carried out. After its reset, the ``reg_clk``
 side takes no request until the synchronized acknowledge from the ``clk``
-side has fallen. An old request can therefore never answer a new one.
+side has fallen, so an old request can never answer a new one. A core
+reset clears the request level at once, because the request flip-flop's
+reset is the AND of the register side's two resets, so the ``clk`` side
+never finds a level from before its reset. A flip-flop without reset
+records whether ``reg_req`` has been low at an edge since the port last
+took a request, and during ``reg_rst_n`` whether it has been low at an
+edge of that reset, so a level that the host holds through either reset
+is never taken a second time.
 
 ``rst_n`` marks every reference as not loaded, because an assertion in the
 middle of an SRAM write can damage the stored word. A core can then be
@@ -624,13 +632,17 @@ Port                    Reset           During reset                        Firs
 ``m_axis``              ``rst_n``       ``m_axis_tvalid`` is low, and a     ``m_axis_tvalid`` stays low until
                                         frame being sent is cut off         the first frame, which follows a
                                         without TLAST                       join and one whole sweep
-register port           ``rst_n``       an outstanding request is ended     a waiting or new request is
-                                        with ``reg_ack`` and                carried out on the register file
-                                        ``reg_rdata`` 0, and a new one      in its reset state
-                                        waits
-register port           ``reg_rst_n``   ``reg_ack`` is low, and requests    a new request waits until the
-                                        are not taken                       ``clk`` side's acknowledge has
-                                                                            fallen, and is then carried out
+register port           ``rst_n``       a taken request is ended with       a waiting or new request is
+                                        ``reg_ack`` and ``reg_rdata`` 0,    carried out on the register file
+                                        an acknowledged one keeps           in its reset state, and an
+                                        ``reg_ack`` until ``reg_req``       acknowledged one is not carried
+                                        falls, and a new one waits          out again
+register port           ``reg_rst_n``   ``reg_ack`` is low, and requests    a request raised during the
+                                        are not taken                       reset waits until the ``clk``
+                                                                            side's acknowledge has fallen,
+                                                                            and is then carried out; a level
+                                                                            held through the reset is not
+                                                                            taken
 partition ``cfg_``      ``rst_n``       ``cfg_ack`` is low                  a request is taken only after
                                                                             ``cfg_req`` has been seen low
 ``mbist_mode``          ``rst_n``       no effect                           held high, it starts one full
@@ -638,16 +650,34 @@ partition ``cfg_``      ``rst_n``       ``cfg_ack`` is low                  a re
 ======================  ==============  ==================================  ==================================
 
 With both resets asserted together, each port behaves as under its own
-reset, and a register request waits until both domains are released and
-the ``clk`` side is idle.
+reset, and a register request raised during the reset waits until both
+domains are released and the ``clk`` side is idle.
 
-An access that has been acknowledged ends when the host drops ``reg_req``.
-If ``rst_n`` is asserted while ``reg_ack`` is high, the host must drop
-``reg_req`` at least one ``reg_clk`` period before ``rst_n`` is released.
-The request level has then fallen before the ``clk`` side leaves reset, and
-the access is not carried out again. A request level that is still high
-when the ``clk`` side leaves reset is taken as a new request, so the
-acknowledged access would be carried out a second time.
+A request is taken when the port's ``reg_clk`` side has started it (its
+state has left idle). ``reg_ack`` is the upper bit of that side's state,
+and ``reg_rdata`` is 0 from the moment ``reg_ack`` falls until the next
+reply, so a core reset that arrives at a clock edge ends a request whole.
+Each reset affects a transfer as follows.
+
+* ``rst_n`` while a taken request is outstanding: ``reg_ack`` rises with
+  ``reg_rdata`` 0 at the first ``reg_clk`` edge of the reset, and a write
+  may or may not have been done. A read whose reply arrives in the same
+  ``reg_clk`` cycle as the assertion can return a mix of its value and 0.
+* ``rst_n`` while ``reg_ack`` is high: the request level falls at once, and
+  ``reg_ack`` and ``reg_rdata`` stay as they are until the host drops
+  ``reg_req``. The access is not carried out again, and the register file
+  holds its reset values after the release.
+* ``reg_rst_n``: ``reg_ack`` is low during the reset. A level that is high
+  at every ``reg_clk`` edge of the reset, up to the second edge after the
+  pin rises, gets no ``reg_ack`` until ``reg_req`` has fallen and risen
+  again. One that was low at such an edge and then raised is carried out
+  once. The edge at which the assertion arrives counts as part of the
+  reset or not, depending on the phase.
+* Both resets: as under ``reg_rst_n``, and the register file holds its reset
+  values.
+
+An access that a reset cut may have been done. A host that repeats a
+``CORE_DATA`` access, which moves ``CORE_ADDR``, reads ``CORE_ADDR`` first.
 
 7. Clock distribution
 =====================
@@ -1055,7 +1085,7 @@ Level           Width (um)      Height (um)      Area (um2)
 ``ebro_gdm``    2,907.36        1,818.18         5,286,104
 ==============  ==============  ===============  ==================
 
-Two changes were made to the RTL after the freeze, for the reasons given
+Three changes were made to the RTL after the freeze, for the reasons given
 in the following table.
 
 ========================  ====================================================
@@ -1079,12 +1109,20 @@ dropped by the oldest-    the registers (*Ebro-GDM interface*, sections 3 and
 head rule, per core       4.1). The change is made in the metal layers of the
                           top level's release 1.1 layout, with spare cells
                           (section 12).
+``gdm_reg_port``: a       Release 2.0. An access acknowledged just before
+request level held        ``rst_n`` was carried out again after the release
+through a reset is never  when the host still held ``reg_req``, because the
+taken again (section      level stayed high and the core side's request
+6.3)                      synchronizer resets to 0. Releases 1.1 to 1.3 asked
+                          the host to drop ``reg_req`` a ``reg_clk`` period
+                          before releasing ``rst_n``.
 ========================  ====================================================
 
-The top level's base layers keep the RTL of release 1.1. The three files
-that release 1.2 changes are kept as they were in ``base/rtl-1.1``, and the
-design description ``designs/ebro_gdm_base.json`` names them for the
-synthesis that the layout is built from. The partition is unchanged.
+From release 2.0 the top level is placed and routed from the RTL in
+``rtl/``, as the partition always was. Release 1.2's metal-only change and
+the base layers of release 1.1 that it was made on belong to releases 1.2
+and 1.3, which build from their own commits. The partition's RTL and
+layout are unchanged since release 1.1.
 
 12. Spare cells
 ===============
@@ -1172,6 +1210,8 @@ flip-flop takes its clock from its register's gated clock and joins the
 nearest scan chain in the metal layers, so the design keeps full scan.
 ``spares.tsv`` marks each spare used or free.
 
-Release 1.2 is the first such change. It makes FRAMING bits 11:8 with 28
+Release 1.2 was the first such change. It made FRAMING bits 11:8 with 28
 spares of the spine in 11 clusters, four of them flip-flops in scan chain 9
-(*Metal-only change of release 1.2*).
+(*Metal-only change of release 1.2*). Release 2.0 builds the top level
+from its RTL again, so those bits are ordinary flip-flops in the scan
+chains, and every spare of both levels is free.

@@ -27,10 +27,11 @@ module gdm_reg_port (
   input  logic [31:0] access_rdata
 );
 
+  // one bit changes at each step that a reset can end
   typedef enum logic [1:0] {
-    IDLE,
-    BUSY,
-    ACKED
+    IDLE  = 2'b00,
+    BUSY  = 2'b01,
+    ACKED = 2'b11
   } state_t;
 
   logic request;
@@ -45,6 +46,9 @@ module gdm_reg_port (
   // is taken until the core side shows that it is idle.
   state_t host_state;
   logic   accept;
+  logic   low_seen;
+  logic   req_low;
+  logic   request_rst_n;
   logic   host_gclk;
   logic   capture_gclk;
 
@@ -57,8 +61,27 @@ module gdm_reg_port (
     .q     (reply_seen)
   );
 
+  // Without reset and on the free clock, so that they follow reg_req
+  // through reg_rst_n. A level that stays high at every edge of that reset
+  // is not taken after it, and a request is taken only once reg_req has
+  // been low at an edge since the last one was taken. The state clears
+  // req_low, because accept reads the core reset as it arrives.
+  always_ff @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      low_seen <= low_seen | !reg_req;
+      req_low  <= low_seen | !reg_req;
+    end else begin
+      low_seen <= 1'b0;
+      if (!reg_req) begin
+        req_low <= 1'b1;
+      end else if (host_state != IDLE) begin
+        req_low <= 1'b0;
+      end
+    end
+  end
+
   // nothing is taken while the core clock domain is in reset
-  assign accept = (host_state == IDLE) && reg_req && !reply_seen && reg_core_rst_n;
+  assign accept = (host_state == IDLE) && reg_req && req_low && !reply_seen && reg_core_rst_n;
 
   gdm_clock_gate u_gate_capture (
     .clk         (reg_clk),
@@ -82,33 +105,44 @@ module gdm_reg_port (
     .gclk        (host_gclk)
   );
 
+  // A core reset clears the request level at once, in every state, and
+  // holds it low until the core clock domain is released, so that the core
+  // side never finds a level from before the reset
+  assign request_rst_n = reg_rst_n & reg_core_rst_n;
+
+  always_ff @(posedge host_gclk or negedge request_rst_n) begin
+    if (!request_rst_n) begin
+      request <= 1'b0;
+    end else if (accept) begin
+      request <= 1'b1;
+    end else if ((host_state == ACKED) && !reg_req) begin
+      request <= 1'b0;
+    end
+  end
+
+  // reg_ack is the state's upper bit, and reg_rdata is 0 whenever a request
+  // is outstanding, so that a core reset arriving at an edge can end the
+  // request only whole
+  assign reg_ack = host_state[1];
+
   always_ff @(posedge host_gclk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       host_state <= IDLE;
-      request    <= 1'b0;
-      reg_ack    <= 1'b0;
       reg_rdata  <= '0;
     end else begin
       case (host_state)
         IDLE: begin
           if (accept) begin
             host_state <= BUSY;
-            request    <= 1'b1;
           end
         end
 
-        // A core reset ends the request with read data 0. The request level
-        // falls at once, while the core side is still in reset, so that the
-        // core side never takes the ended request for a new one.
+        // a core reset ends the request with read data 0
         BUSY: begin
           if (!reg_core_rst_n) begin
             host_state <= ACKED;
-            request    <= 1'b0;
-            reg_ack    <= 1'b1;
-            reg_rdata  <= '0;
           end else if (reply_seen) begin
             host_state <= ACKED;
-            reg_ack    <= 1'b1;
             reg_rdata  <= access_rdata;
           end
         end
@@ -116,8 +150,7 @@ module gdm_reg_port (
         ACKED: begin
           if (!reg_req) begin
             host_state <= IDLE;
-            request    <= 1'b0;
-            reg_ack    <= 1'b0;
+            reg_rdata  <= '0;
           end
         end
 
