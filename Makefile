@@ -50,9 +50,9 @@ CORE_DEFINES := $(call design_words,$(CORE_DESIGN),defines)
 TOP_RTL      := $(call design_words,$(TOP_DESIGN),files)
 TOP_DEFINES  := $(call design_words,$(TOP_DESIGN),defines)
 
-# The top level's base layers carry the RTL of release 1.1, and the
-# release's functional change is made in metal on them
-TOP_BASE_DESIGN := designs/ebro_gdm_base.json
+# Base layers of a metal-only change of the top level (TOP_LAYOUT = metal):
+# the design description of the release that the change is made on
+TOP_BASE_DESIGN ?= $(TOP_DESIGN)
 TOP_BASE_RTL    := $(call design_words,$(TOP_BASE_DESIGN),files)
 
 # ============================================================================

@@ -19,15 +19,17 @@ GDM_CORE_NETLIST ?= $(FLOW_ROOT)/build/gdm_core/synth/gdm_core.v
 GDM_CORE_SDC     ?= $(FLOW_DIR)/gdm_core/flow.sdc
 EBRO_GDM_SDC     ?= $(FLOW_DIR)/ebro_gdm/flow.sdc
 
-# The top level's release layout is the base layers of release 1.1 with a
-# metal-only change (TOP_LAYOUT = metal). TOP_LAYOUT = full places and
-# routes the new RTL from the start instead, as the next base-layer
-# revision would.
-TOP_LAYOUT ?= metal
+# The top level is placed and routed from its RTL (TOP_LAYOUT = full).
+# TOP_LAYOUT = metal builds the base layers from the design description
+# TOP_BASE_DESIGN and makes the metal-only change TOP_ECO_CHANGE on them, as
+# for a release that redoes the metal masks alone.
+TOP_LAYOUT ?= full
 ifeq ($(TOP_LAYOUT),full)
 EBRO_GDM_NETLIST ?= $(FLOW_ROOT)/build/ebro_gdm/synth/ebro_gdm.v
-else
+else ifeq ($(TOP_LAYOUT),metal)
 EBRO_GDM_NETLIST ?= $(FLOW_ROOT)/build/ebro_gdm/synth-base/ebro_gdm.v
+else
+$(error TOP_LAYOUT=$(TOP_LAYOUT) is neither full nor metal)
 endif
 
 # ----------------------------------------------------------------------------
@@ -399,7 +401,9 @@ final-ebro_gdm: $(EBRO_GDM_FINAL)/ebro_gdm.gds
 # the flow's final report and GDS merge run as the variant eco. The base
 # layers stay in base/ for the frozen check and the mask comparison.
 ifneq ($(TOP_LAYOUT),full)
-TOP_ECO_CHANGE  := $(FLOW_ROOT)/eco/framing_drop.tcl
+ifeq ($(TOP_ECO_CHANGE),)
+$(error TOP_LAYOUT=metal needs the change file as TOP_ECO_CHANGE)
+endif
 TOP_ECO         := $(FLOW_WORK)/ebro_gdm/eco
 TOP_ECO_WORK    := $(TOP_ECO)/flow
 TOP_ECO_RESULTS := $(TOP_ECO_WORK)/results/ihp-sg13g2/ebro_gdm/eco

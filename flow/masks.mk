@@ -1,5 +1,5 @@
 # ============================================================================
-# masks.mk : layer-by-layer comparison of two top-level GDS files
+# masks.mk : layer-by-layer comparison of two GDS files of one level
 # ============================================================================
 
 # ============================================================================
@@ -7,17 +7,23 @@
 # ============================================================================
 # equality: every layer equal, as for a rebuild of a released layout.
 # metal-only: only Metal1 to TopMetal2 and Via1 to TopVia2 may differ, as
-# for a release that redoes the metal masks alone. By default the release
-# layout is held to the base layers of release 1.1 that it was made on.
+# for a release that redoes the metal masks alone (TOP_LAYOUT = metal),
+# whose layout is held to the base layers that it was made on. A release
+# that rebuilds the top level and keeps the partition holds the
+# partition's GDS to the one handed off before, which MASK_REFERENCE names.
 # A speed grade signs off the release's masks, so its GDS as its sign-off
 # checked it must equal the one that the release's sign-off checked.
-ifeq ($(SPEED_GRADE),)
+ifneq ($(SPEED_GRADE),)
+MASK_REFERENCE ?= build/signoff/ebro_gdm/drc/checked.gds
+MASK_NEW       ?= build/signoff/ebro_gdm$(GRADE_SUFFIX)/drc/checked.gds
+MASK_MODE      ?= equality
+else ifeq ($(TOP_LAYOUT),metal)
 MASK_REFERENCE ?= build/ebro_gdm/base/ebro_gdm.gds
 MASK_NEW       ?= build/ebro_gdm/final/ebro_gdm.gds
 MASK_MODE      ?= metal-only
 else
-MASK_REFERENCE ?= build/signoff/ebro_gdm/drc/checked.gds
-MASK_NEW       ?= build/signoff/ebro_gdm$(GRADE_SUFFIX)/drc/checked.gds
+MASK_NEW       ?= build/gdm_core/final/gdm_core.gds
+MASK_TOP       ?= gdm_core
 MASK_MODE      ?= equality
 endif
 MASK_TOP       ?= ebro_gdm
@@ -38,6 +44,7 @@ mask_compare = $(PYTHON_EXE) scripts/mask_compare.py $(1) $(2) --top $(MASK_TOP)
 # figures of every layer in $(MASK_OUT)/layers.tsv.
 .PHONY: mask-compare mask-compare-bad
 mask-compare:
+	@test -n "$(MASK_REFERENCE)" || { echo "mask-compare: MASK_REFERENCE names no reference GDS"; exit 1; }
 	$(call mask_compare,$(MASK_REFERENCE),$(MASK_NEW),$(MASK_MODE),$(MASK_OUT))
 
 # ============================================================================

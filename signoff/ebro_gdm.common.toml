@@ -4,20 +4,10 @@
 # the merged die is large: every tool gets twice its time-out
 patience = 2
 
-# The layout is release 1.1's base layers with a metal-only change, and
-# synth is the new RTL's netlist
 [files]
 synth = "build/ebro_gdm/synth/ebro_gdm.v"
 def   = "build/ebro_gdm/final/ebro_gdm.def"
 gds   = "build/ebro_gdm/final/ebro_gdm.gds"
-
-# ============================================================================
-# Frozen layout
-# ============================================================================
-[frozen]
-start  = "build/ebro_gdm/base/ebro_gdm.def"
-keep   = ["base_layers", "pins", "outline", "ports"]
-reason = "release 1.2 is a metal-only change of release 1.1: spare cells placed with release 1.1 are connected and their nets routed again, while every cell, fill cell, pin, port and the outline stay as released"
 
 # ============================================================================
 # Test port budgets
