@@ -53,6 +53,15 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [sim]
 models = ["tb/gdm_sram_model.sv", "tb/gdm_sram_512x64_model.sv", "tb/gdm_sram_256x64_model.sv"]
 
+# The engine's busy and done at the partition's own ports, which the
+# top-level testbench sees only through the top level's sequencer. The
+# sign-off counts this bench for coverage and mutants, except at a release.
+[[extra_bench]]
+top       = "gdm_partition_bist_tb"
+files     = ["tb/gdm_partition_bist_check.sv", "tb/gdm_partition_bist_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=partition_bist"]
+
 # ============================================================================
 # Scan
 # ============================================================================
