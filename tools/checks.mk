@@ -45,9 +45,11 @@ TOP_VIEWS  := build/ebro_gdm/flow/views.sh
 CORE_CHAIN_REPORT := build/gdm_core/flow/results/ihp-sg13g2/gdm_core/base/scan_chains.txt
 TOP_CHAIN_REPORT  := build/ebro_gdm/final/scan_chains.txt
 
+# The mask comparison is one of them where it has a reference of its own:
+# a speed grade, a metal-only change, or a GDS that MASK_REFERENCE names
 OWN_CHECKS := own-flat-timing own-clock-tree own-clock-rule own-current-density \
               own-joined-grid own-tm2-spacing own-scan-shift own-utilization own-spares \
-              mask-compare
+              $(if $(or $(SPEED_GRADE),$(MASK_REFERENCE),$(filter metal,$(TOP_LAYOUT))),mask-compare)
 
 # ============================================================================
 # All checks
@@ -430,9 +432,9 @@ own-checks-cases: $(CORE_VIEWS) $(TOP_VIEWS)
 	$(call expect_failure,spares-amount,fewer than, \
 	  $(MAKE) --no-print-directory own-spares OWN_DIR=$(CASES_DIR)/spares-amount \
 	  SPARE_CORE_DEF=$(CASES_DIR)/few_spares.def SPARE_DISTANCE=1000)
-	$(call expect_failure,spares-used,42 flip-flops. fewer than 50 and 46, \
+	$(call expect_failure,spares-flops,46 flip-flops. fewer than 50 and 47, \
 	  . $(TOP_VIEWS) && python3 scripts/spares.py check $(SPARE_TOP_DEF) \
-	  --lef $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS --spine-of gdm_core --min-flops 46)
+	  --lef $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS --spine-of gdm_core --min-flops 47)
 	$(call expect_failure,current-over,items over, \
 	  . $(CORE_VIEWS) && python3 scripts/current_density.py --lef $$TECH_LEF \
 	  --shapes tests/cases/current_density/shapes.tsv --level case tests/cases/current_density/over)

@@ -80,9 +80,12 @@ endef
         proof-scan proof-scan-gdm_core proof-scan-ebro_gdm proof-xcheck proof-cases
 
 # Every proof runs, and the target fails at the end if one of them failed.
+# With a speed grade's clk period the timed runs are repeated at the
+# reg_clk offsets given below.
 test-proofs:
 	@failed=""; \
-	for proof in proof-bist proof-bist-faults proof-bist-array proof-scan proof-xcheck proof-timed; do \
+	for proof in proof-bist proof-bist-faults proof-bist-array proof-scan proof-xcheck proof-timed \
+	             $(if $(TIMED_CLK_PERIOD),proof-timed-offsets); do \
 	  $(MAKE) --no-print-directory $$proof || failed="$$failed $$proof"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "test proofs failed:$$failed"; exit 1; fi; \
@@ -336,9 +339,14 @@ bench_clock_gdm_reset_xcheck_tb.sv = --replace 'forever \#4.34 clk = ~clk;' \
                                                'forever \#($(TIMED_CLK_PERIOD) / 2.0) clk = ~clk;'
 bench_old_period := 8.68 4.34
 
-# bench_period BENCH, copy
+# The start of reg_clk, replaced in the copies of the offset runs below
+bench_offset_gdm_bist_netlist_tb.sv = --replace '\#(ClockStart + 3.3);' '\#(ClockStart + $(1));'
+bench_offset_gdm_reset_xcheck_tb.sv = --replace 'forever \#20.0 reg_clk = ~reg_clk;' \
+                                                '\#$(1) forever \#20.0 reg_clk = ~reg_clk;'
+
+# bench_period BENCH, copy, reg_clk offset (none: the bench's own)
 bench_period = python3 scripts/bench_period.py $(1) --out $(2) $(bench_clock_$(notdir $(1))) \
-  $(addprefix --absent ,$(bench_old_period))
+  $(if $(3),$(call bench_offset_$(notdir $(1)),$(3))) $(addprefix --absent ,$(bench_old_period))
 
 # timed_copy BENCH: its copy at another period, none at 8.680 ns
 timed_copy         = $(if $(TIMED_CLK_PERIOD),$(TIMED_BENCH_DIR)/$(notdir $(1)))
@@ -349,7 +357,7 @@ TIMED_XCHECK_BENCH = $(or $(call timed_copy,$(XCHECK_BENCH)),$(XCHECK_BENCH))
 # edit always reaches them
 $(TIMED_BENCH_DIR)/%.sv: tb/%.sv scripts/bench_period.py FORCE
 	@mkdir -p $(@D)
-	@$(call bench_period,$<,$@) > $@.log 2>&1; status=$$?; cat $@.log; exit $$status
+	@$(call bench_period,$<,$@,$(TIMED_REG_OFFSET)) > $@.log 2>&1; status=$$?; cat $@.log; exit $$status
 
 define timed_join_rule
 $(TIMED_DIR)/sdf/$(1)/top.sdf: $(call timed_sources,$(1)) $(PROOF_NETLISTS) scripts/sdf_partitions.py
@@ -389,6 +397,43 @@ proof-timed-xcheck-$(1): $(TIMED_DIR)/sdf/$(1)/top.sdf $(call timed_copy,$(XCHEC
 endef
 $(foreach corner,$(TIMED_CORNERS),$(eval $(call timed_corner_rules,$(corner))))
 
+# ----------------------------------------------------------------------------
+# reg_clk offsets
+# ----------------------------------------------------------------------------
+# At 8.000 ns a reg_clk period spans exactly five of clk, so each run keeps
+# one phase between the two clocks, where 8.680 ns lets it drift. The BIST
+# and reset runs of both corners are therefore repeated at every offset of
+# TIMED_REG_OFFSETS, the time from a rise of clk to the next rise of
+# reg_clk, which replaces the start of reg_clk in their bench copies (the
+# held benches give 3.3 ns and 0 ns). Steps of 1.5 ns give 24 runs, within
+# about 10 minutes on 8 threads, where 0.5 ns steps would give 64. The
+# offsets only sample the phase, because a flip-flop's setup and hold window
+# is far narrower than any step that fits that time.
+TIMED_REG_OFFSETS   ?= 0.0 1.5 3.0 4.5 6.0 7.5
+TIMED_REG_OFFSET    ?=
+TIMED_OFFSET_DIR    ?= $(TIMED_DIR)/offsets
+TIMED_OFFSET_PROOFS ?= bist xcheck
+
+.PHONY: proof-timed-offsets
+proof-timed-offsets:
+	@test -n "$(TIMED_CLK_PERIOD)" || { echo "reg_clk offsets: FAIL, no clk period set (SPEED_GRADE=125)"; exit 1; }
+	@test -n "$(strip $(TIMED_REG_OFFSETS))" || { echo "reg_clk offsets: FAIL, no offset given"; exit 1; }
+	@status=0; runs=0; failed=""; \
+	for offset in $(TIMED_REG_OFFSETS); do \
+	  folder=$(TIMED_OFFSET_DIR)/$$offset; \
+	  mkdir -p $$folder; \
+	  for proof in $(foreach corner,$(TIMED_CORNERS),$(addprefix proof-timed-,$(addsuffix -$(corner),$(TIMED_OFFSET_PROOFS)))); do \
+	    log=$$folder/$$proof.log; \
+	    runs=$$((runs + 1)); \
+	    $(MAKE) --no-print-directory $$proof TIMED_REG_OFFSET=$$offset PROOF_DIR=$$folder/$${proof##*-} \
+	      TIMED_BENCH_DIR=$$folder/bench > $$log 2>&1 || { status=1; failed="$$failed $$offset:$${proof#proof-timed-}"; }; \
+	    grep -h '^FAIL\|: PASS in\|: FAIL' $$log | sed "s|^|offset $$offset ns: |" | grep . \
+	      || { echo "offset $$offset ns: $${proof#proof-timed-}: no result, see $$log"; status=1; }; \
+	  done; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "reg_clk offsets: FAIL in$$failed"; exit 1; fi; \
+	echo "reg_clk offsets: $$runs runs passed"
+
 # Each timed run on an input that it must reject: the scan shift with both
 # clocks pulsed together, and delay files with one cell renamed. At another
 # period the cases of the bench copies run first.
@@ -404,9 +449,10 @@ proof-timed-cases: $(TIMED_DIR)/sdf/fast/top.sdf $(if $(TIMED_CLK_PERIOD),proof-
 	  $(MAKE) --no-print-directory proof-timed-xcheck-fast TIMED_DIR=$(CASES_DIR)/annotation)
 
 # Cases at another period: the copy of a bench whose clock constant was
-# edited and of one with a new delay in the old period must both be
-# refused, and the BIST run must fail at 4.000 ns, where the SRAMs miss
-# their setup checks at the slow corner.
+# edited, of one with a new delay in the old period and of one whose
+# reg_clk start was edited must all be refused. The BIST run must fail at
+# 4.000 ns, where the SRAMs miss their setup checks at the slow corner, and
+# so must the offset runs there.
 TIMED_SHORT_PERIOD ?= 4.000
 
 .PHONY: proof-timed-period-cases
@@ -423,3 +469,10 @@ proof-timed-period-cases:
 	  $(MAKE) --no-print-directory proof-timed-bist-slow TIMED_DIR=$(TIMED_DIR) PROOF_DIR=$(CASES_DIR)/short-period \
 	  TIMED_CLK_PERIOD=$(TIMED_SHORT_PERIOD) TIMED_BENCH_DIR=$(CASES_DIR)/short-period/bench)
 	@head -4 $(CASES_DIR)/short-period/bist-short/violations.tsv
+	@mkdir -p $(CASES_DIR)/offset-edited
+	@sed 's/#(ClockStart + 3.3);/#(ClockStart + 3.30);/' $(BIST_TOP) > $(CASES_DIR)/offset-edited/$(notdir $(BIST_TOP))
+	$(call expect_failure,bench-offset,found 0 times, \
+	  $(call bench_period,$(CASES_DIR)/offset-edited/$(notdir $(BIST_TOP)),$(CASES_DIR)/offset-edited/copy.sv,1.5))
+	$(call expect_failure,offset-short-period,FAIL timing check violations, \
+	  $(MAKE) --no-print-directory proof-timed-offsets TIMED_DIR=$(TIMED_DIR) TIMED_OFFSET_DIR=$(CASES_DIR)/offsets \
+	  TIMED_REG_OFFSETS=1.5 TIMED_CORNERS=slow TIMED_OFFSET_PROOFS=bist TIMED_CLK_PERIOD=$(TIMED_SHORT_PERIOD))
