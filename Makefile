@@ -294,7 +294,7 @@ mutant-proofs: mutant-proofs-bad mutant-proof-reg-port
 	done
 	@echo "mutant-proofs: $(words $(MUTANT_PROOFS)) proofs passed"
 
-mutant-proofs-bad: formal-mutants
+mutant-proofs-bad: formal-mutants mutant-proof-reg-port-bad
 	@for proof in $(MUTANT_PROOFS); do \
 	  (cd formal && sby -f -d ../$(FORMAL_DIR)/$${proof}_bad $$proof.sby bad > /dev/null); \
 	  if ! grep -q '^FAIL' $(FORMAL_DIR)/$${proof}_bad/status; then \

@@ -1,10 +1,17 @@
 // ============================================================================
-// reg_port_release.sv : request synchronizer reset, original against mutant
+// reg_port_release.sv : register port across resets, with its mutant
 // ============================================================================
 // The register port twice, fed the same inputs: u_design as written and
 // u_mutant with the first stage of its request synchronizer held out of
-// reset. One global step is half a clk period.
+// reset. One global step is half a clk period. The host and both resets are
+// free after power-up. CHECK_ONCE asks that no access is carried out twice,
+// CHECK_HELD that a level held through reg_rst_n is not taken and
+// CHECK_MUTANT that the mutant equals the design at the ports.
 module reg_port_release;
+
+`ifndef RESET_STEPS
+  `define RESET_STEPS 19
+`endif
 
   // ==========================================================================
   // Clocks
@@ -36,89 +43,43 @@ module reg_port_release;
   // ==========================================================================
   // Host
   // ==========================================================================
-  // Four-phase requests. After reg_ack the host drops reg_req at once or
-  // holds it for any number of reg_clk edges.
-  localparam logic [1:0] HOST_IDLE = 2'd0;
-  localparam logic [1:0] HOST_WAIT = 2'd1;
-  localparam logic [1:0] HOST_HOLD = 2'd2;
-
-  (* anyseq *) logic        host_go;
-  (* anyseq *) logic        host_drop;
+  // reg_req and the access words change at any reg_clk edge, whatever
+  // reg_ack and the resets do. The host has no reset of its own.
+  (* anyseq *) logic        next_req;
   (* anyseq *) logic        next_we;
   (* anyseq *) logic [7:0]  next_addr;
   (* anyseq *) logic [31:0] next_wdata;
 
-  logic        reg_rst_n;
   logic        reg_req;
   logic        reg_we;
   logic [7:0]  reg_addr;
   logic [31:0] reg_wdata;
-  logic [1:0]  host_state;
-  logic        fresh_drop;
-  logic        reg_ack;
 
-  always @(posedge reg_clk or negedge reg_rst_n) begin
-    if (!reg_rst_n) begin
-      host_state <= HOST_IDLE;
-      reg_req    <= 1'b0;
-      fresh_drop <= 1'b0;
-    end else begin
-      fresh_drop <= 1'b0;
-      case (host_state)
-        HOST_IDLE: begin
-          if (host_go && !reg_ack) begin
-            host_state <= HOST_WAIT;
-            reg_req    <= 1'b1;
-            reg_we     <= next_we;
-            reg_addr   <= next_addr;
-            reg_wdata  <= next_wdata;
-          end
-        end
-        HOST_WAIT: begin
-          if (reg_ack && host_drop) begin
-            host_state <= HOST_IDLE;
-            reg_req    <= 1'b0;
-            fresh_drop <= 1'b1;
-          end else if (reg_ack) begin
-            host_state <= HOST_HOLD;
-          end
-        end
-        default: begin
-          if (host_drop) begin
-            host_state <= HOST_IDLE;
-            reg_req    <= 1'b0;
-            fresh_drop <= 1'b1;
-          end
-        end
-      endcase
-    end
+  always @(posedge reg_clk) begin
+    reg_req   <= next_req;
+    reg_we    <= next_we;
+    reg_addr  <= next_addr;
+    reg_wdata <= next_wdata;
   end
 
   // ==========================================================================
   // Resets
   // ==========================================================================
-  // Both start asserted and stay low for at least 19 steps (80 ns). rst_n
-  // is released only when the host holds no acknowledged request and has
-  // not dropped one since the last reg_clk edge.
+  // Both pins start asserted. Each falls at any step, alone or with the
+  // other, and rises at any step once it has been low for RESET_STEPS
+  // steps (19 steps are 82.5 ns).
   (* anyseq *) logic want_core;
   (* anyseq *) logic want_reg;
 
   logic       rst_n = 1'b0;
-  logic       reg_rst_pin = 1'b0;
+  logic       reg_rst_n = 1'b0;
   logic [4:0] core_low = 5'd0;
   logic [4:0] reg_low = 5'd0;
-  logic       release_allowed;
-
-`ifdef NO_HOST_RULE
-  assign release_allowed = 1'b1;
-`else
-  assign release_allowed = host_state != HOST_HOLD && !fresh_drop;
-`endif
 
   always @($global_clock) begin
     if (!rst_n) begin
       core_low <= core_low + {4'd0, core_low != 5'd31};
-      if (want_core && core_low >= 5'd18 && release_allowed) begin
+      if (want_core && core_low >= `RESET_STEPS - 1) begin
         rst_n <= 1'b1;
       end
     end else if (!want_core) begin
@@ -126,18 +87,16 @@ module reg_port_release;
       core_low <= 5'd0;
     end
 
-    if (!reg_rst_pin) begin
+    if (!reg_rst_n) begin
       reg_low <= reg_low + {4'd0, reg_low != 5'd31};
-      if (want_reg && reg_low >= 5'd18) begin
-        reg_rst_pin <= 1'b1;
+      if (want_reg && reg_low >= `RESET_STEPS - 1) begin
+        reg_rst_n <= 1'b1;
       end
     end else if (!want_reg) begin
-      reg_rst_pin <= 1'b0;
-      reg_low     <= 5'd0;
+      reg_rst_n <= 1'b0;
+      reg_low   <= 5'd0;
     end
   end
-
-  assign reg_rst_n = reg_rst_pin;
 
   // synchronizers as in the top level
   logic core_rst_n;
@@ -186,8 +145,6 @@ module reg_port_release;
   logic [31:0] mutant_wdata;
   logic        mutant_cancel;
 
-  assign reg_ack = design_ack;
-
   gdm_reg_port u_design (
     .reg_clk         (reg_clk),
     .reg_rst_n       (host_rst_n),
@@ -211,6 +168,8 @@ module reg_port_release;
     .access_rdata    (access_rdata)
   );
 
+  // kept when only the access count is checked, for the script's mutant step
+  (* keep *)
   gdm_reg_port u_mutant (
     .reg_clk         (reg_clk),
     .reg_rst_n       (host_rst_n),
@@ -235,11 +194,118 @@ module reg_port_release;
   );
 
   // ==========================================================================
+  // Events
+  // ==========================================================================
+  // Driven by the script after flatten
+  logic design_accept;
+  logic design_reply;
+
+  // An edge is seen at the step where the clock is high for the first time,
+  // and a flip-flop takes the values of the step before.
+  logic first_step = 1'b1;
+  logic clk_last = 1'b0;
+  logic reg_clk_last;
+  logic accept_last;
+  logic req_last;
+  logic host_rst_n_last;
+  logic reg_edge;
+  logic accepted;
+  logic started;
+
+  always @($global_clock) begin
+    first_step      <= 1'b0;
+    clk_last        <= clk;
+    reg_clk_last    <= reg_clk;
+    accept_last     <= design_accept;
+    req_last        <= reg_req;
+    host_rst_n_last <= host_rst_n;
+  end
+
+  // a take that a reset at the same step cancels does not count
+  assign reg_edge = reg_clk && !reg_clk_last && !first_step;
+  assign accepted = reg_edge && accept_last && host_rst_n && host_core_rst_n;
+  assign started  = clk && !clk_last && design_start;
+
+  // reg_req is low at the first reg_clk edge after power-up. The port's
+  // flags of a low reg_req have no reset, so without this a level high from
+  // power-up may be taken, and the two copies may differ.
+  logic power_up = 1'b1;
+
+  always @($global_clock) begin
+    if (reg_edge) begin
+      power_up <= 1'b0;
+    end
+  end
+
+  always @* begin
+    if (power_up) begin
+      assume (!reg_req);
+    end
+  end
+
+  // ==========================================================================
+  // No access carried out twice
+  // ==========================================================================
+  // taken_open: a taken request without its access_start yet, cleared by a
+  // clk domain reset. level_taken: the port has taken the present level of
+  // reg_req. level_held: the present level was high at every reg_clk edge
+  // of the last register side reset. Both end when an edge finds reg_req
+  // low.
+  logic taken_open = 1'b0;
+  logic level_taken = 1'b0;
+  logic level_held = 1'b0;
+  logic in_reset = 1'b0;
+
+  always @($global_clock) begin
+    if (!core_rst_n) begin
+      taken_open <= 1'b0;
+    end else if (accepted) begin
+      taken_open <= 1'b1;
+    end else if (started) begin
+      taken_open <= 1'b0;
+    end
+
+    if (accepted) begin
+      level_taken <= 1'b1;
+    end else if (reg_edge && !req_last) begin
+      level_taken <= 1'b0;
+    end
+
+    if (reg_edge && !host_rst_n_last) begin
+      level_held <= req_last && (level_held || !in_reset);
+      in_reset   <= 1'b1;
+    end else if (reg_edge) begin
+      level_held <= level_held && req_last;
+      in_reset   <= 1'b0;
+    end
+  end
+
+`ifdef CHECK_ONCE
+  always @* begin
+    if (started) begin
+      assert (taken_open);
+    end
+    if (accepted) begin
+      assert (!level_taken);
+    end
+  end
+`endif
+
+`ifdef CHECK_HELD
+  always @* begin
+    if (accepted) begin
+      assert (!level_held);
+    end
+  end
+`endif
+
+  // ==========================================================================
   // Same behaviour
   // ==========================================================================
   // The access words are held without reset, so they are compared when an
   // access starts, which is when the register file reads them.
-  always @($global_clock) begin
+`ifdef CHECK_MUTANT
+  always @* begin
     assert (design_ack == mutant_ack);
     assert (design_rdata == mutant_rdata);
     assert (design_start == mutant_start);
@@ -249,6 +315,59 @@ module reg_port_release;
       assert (design_addr == mutant_addr);
       assert (design_wdata == mutant_wdata);
     end
+  end
+`endif
+
+  // ==========================================================================
+  // Reachability
+  // ==========================================================================
+  // An access that was carried out and acknowledged with the clk side's
+  // reply when one reset pin fell alone, with reg_req held until both sides
+  // of the port are out of reset, and after rst_n a new access. Last, a
+  // level not yet taken and held through reg_rst_n.
+  logic carried = 1'b0;
+  logic acknowledged = 1'b0;
+  logic held_core = 1'b0;
+  logic held_reg = 1'b0;
+  logic held_core_done = 1'b0;
+  logic rst_n_last = 1'b0;
+  logic reg_rst_n_last = 1'b0;
+
+  always @($global_clock) begin
+    rst_n_last     <= rst_n;
+    reg_rst_n_last <= reg_rst_n;
+
+    if (accepted || !core_rst_n) begin
+      carried <= 1'b0;
+    end else if (started) begin
+      carried <= 1'b1;
+    end
+
+    // from the step before, since a register reset clears reg_ack at once
+    acknowledged <= carried && design_reply && design_ack && reg_req;
+
+    if (rst_n_last && !rst_n && reg_rst_n && acknowledged && reg_req) begin
+      held_core <= 1'b1;
+    end else if (!reg_req || !reg_rst_n) begin
+      held_core <= 1'b0;
+    end
+
+    if (reg_rst_n_last && !reg_rst_n && rst_n && acknowledged && reg_req) begin
+      held_reg <= 1'b1;
+    end else if (!reg_req || !rst_n) begin
+      held_reg <= 1'b0;
+    end
+
+    if (held_core && core_rst_n && host_core_rst_n && host_rst_n) begin
+      held_core_done <= 1'b1;
+    end
+  end
+
+  always @* begin
+    cover (held_core && core_rst_n && host_core_rst_n && host_rst_n);
+    cover (held_reg && core_rst_n && host_core_rst_n && host_rst_n);
+    cover (held_core_done && started);
+    cover (level_held && !level_taken && reg_req && core_rst_n && host_core_rst_n && host_rst_n);
   end
 
 endmodule
