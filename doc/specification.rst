@@ -1033,10 +1033,10 @@ the longest wait of a write against the six cycles given there. The two
 survivors are a request carried out a second time while ``cfg_ack`` is high
 and a held write that waits two cycles too long.
 
-Five further survivors change nothing at the ports under the rules of
+Seven further survivors change nothing at the ports under the rules of
 *Ebro-GDM interface*, section 2, or show only at a partition port that the
 top level reads under a condition that hides them. They are answered by
-four property proofs on copies of the modules that carry the mutants, run by
+six property proofs on copies of the modules that carry the mutants, run by
 ``make mutant-proofs``. The proofs follow both phases of the clock with the
 clock gates' latches, start in reset, and let the inputs change only at a
 rising clock edge. Each has a bad case that drops its rule or asks for
@@ -1059,16 +1059,68 @@ Module              Mutant                       Rule                        Pro
                                                                              registers, every output of    as well
                                                                              the sequencer and every pin
                                                                              of the engine but ``done``
+``gdm_ref_store``   ``cfg_read_issued`` also     one done for each access,   what the register block       the store's own done
+                    set by writes                and no new access while     takes from the store equals   asked to be equal
+                                                 ``cfg_ack`` is high         the original's
+                                                 (*Ebro-GDM interface*,
+                                                 section 2)
+``gdm_reg_port``    the request synchronizer's   ``reg_req`` is low at the   no access is carried out      release 1.3's register
+                    first stage is never reset   first ``reg_clk`` edge      twice, a level held through   port, for each of the
+                                                 after power-up; the host    ``reg_rst_n`` is not taken,   three properties
+                                                 and both resets are free    and every output equals the
+                                                 after it                    original's
 ==================  ===========================  ==========================  ============================  ==========================
 
-The two mutants of ``gdm_ref_store`` differ from the original only in the
-decision whether an odd bin reads (``word_held``), so the proof that this
-decision is always 1 in the original covers both. The last mutant does
-change the partition's ``mbist_done``, which it raises during the run. The
-top level's sequencer reads an engine's ``done`` only while its ``busy`` is
-low, so no top-level port shows it, and it stays a survivor of the
-partition's draw. The reachability case of the reference store must reach
-an odd bin read under the rule, so that its proof is not empty.
+The two mutants of ``gdm_ref_store`` that touch ``word_held`` differ from
+the original only in the decision whether an odd bin reads, so the proof
+that this decision is always 1 in the original covers both. The
+reachability case of the reference store must reach an odd bin read under
+the rule, so that its proof is not empty.
+
+The early ``done`` of ``gdm_mbist`` does change the partition's
+``mbist_done``, which it raises during the run. The top level's sequencer
+reads an engine's ``done`` only while its ``busy`` is low, so no top-level
+port shows it. A partition BIST bench (``+test=partition_bist``) therefore
+starts the partition's engine at its own ports and checks there that
+``mbist_done`` is never high together with ``mbist_busy``, never rises
+without a start since ``rst_n``, and never rises sooner after
+``mbist_start`` than the run lengths of section 9.3. It catches the mutant.
+The sign-off counts that bench for mutants except at a release, where the
+mutant stays a survivor of the partition's draw with its proof.
+
+The register port's proof drives the port as written and a copy with the
+mutant from one host and one pair of reset pins, and models the top
+level's three ``gdm_reset_sync`` with ``test_mode`` low. A step is half a
+``clk`` period, and a ``reg_clk`` half period is four or five steps (34.7
+to 43.4 ns) at any phase. The host changes ``reg_req`` and the access
+words at any ``reg_clk`` edge, whatever ``reg_ack`` and the resets do, so
+it may hold a request after ``reg_ack`` for any number of edges, drop it at
+any edge and raise the next one at once. Each reset pin falls at any step,
+alone or with the other, and rises at any step once it has been low for 19
+steps (82.5 ns). ``reg_req`` is low at the first ``reg_clk`` edge after
+power-up, because ``low_seen`` and ``req_low`` have no reset. The proof
+shows the following properties.
+
+* Every ``access_start`` follows a take of the port with no other
+  ``access_start`` in between, and none follows a take that a ``clk``
+  domain reset has met.
+* The port takes a level of ``reg_req`` once at most, so ``reg_req`` is
+  low at a ``reg_clk`` edge between two takes.
+* A level that is high at every ``reg_clk`` edge of a register side reset
+  is not taken after it.
+* The mutant's ``reg_ack``, ``reg_rdata``, ``access_start`` and
+  ``access_cancel`` equal the original's at every step, and its access
+  words equal the original's when an access starts.
+
+The same proof also passes with reset pulses of one step (4.3 ns), so it
+does not rest on the 80 ns minimum. Its reachability case must reach an
+access acknowledged and held through ``rst_n`` alone, the same through
+``reg_rst_n`` alone, a new access after it, and a level that the port had
+not yet taken held through ``reg_rst_n``. Release 1.3's port must fail each
+property on its own, and does. The proof does not model metastability or
+the skew between two flip-flops that sample the same asynchronous reset,
+scan, or stopped clocks, and it does not show that every request is
+answered.
 
 11. RTL freeze
 ==============
