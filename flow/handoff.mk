@@ -255,8 +255,8 @@ handoff: handoff-inputs
 	@$(call handoff_take,$(GDM_CORE_VIEWS)/gdm_core.lef,gdm_core/lef/gdm_core.lef)
 	@$(call handoff_take,$(GDM_CORE_FINAL)/spares.tsv,gdm_core/spares.tsv)
 	@$(call handoff_take,$(EBRO_GDM_FINAL)/spares.tsv,ebro_gdm/spares.tsv)
-	@$(call handoff_take,$(MASK_OUT)/changed_masks.txt,ebro_gdm/changed_masks.txt)
-	@$(call handoff_take,$(MASK_OUT)/layers.tsv,ebro_gdm/mask_layers.tsv)
+	@$(call handoff_take,$(MASK_OUT)/changed_masks.txt,$(MASK_TOP)/changed_masks.txt)
+	@$(call handoff_take,$(MASK_OUT)/layers.tsv,$(MASK_TOP)/mask_layers.tsv)
 	@for corner in $(SDF_CORNERS); do \
 	  $(call handoff_take,$(GDM_CORE_FINAL)/gdm_core_$$corner.sdf,gdm_core/sdf/gdm_core_$$corner.sdf) || exit 1; \
 	  $(call handoff_take,$(EBRO_GDM_FINAL)/ebro_gdm_$$corner.sdf,ebro_gdm/sdf/ebro_gdm_$$corner.sdf) || exit 1; \
