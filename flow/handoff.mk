@@ -168,6 +168,10 @@ handoff-inputs:
 	for folder in $(CORE_SIGNOFF) $(TOP_SIGNOFF); do \
 	  ls $$folder/drc/*.lyrdb > /dev/null 2>&1 || { echo "hand-off: missing the DRC markers in $$folder/drc"; missing=1; }; \
 	done; \
+	for final in $(GDM_CORE_FINAL)/gdm_core $(EBRO_GDM_FINAL)/ebro_gdm; do \
+	  test $$(dirname $$final)/spares.tsv -nt $$final.gds \
+	    || { echo "hand-off: $$(dirname $$final)/spares.tsv is older than $$final.gds"; missing=1; }; \
+	done; \
 	if [ $$missing -ne 0 ]; then echo "hand-off: FAIL, inputs missing"; exit 1; fi; \
 	echo "hand-off: all inputs present"
 
