@@ -188,11 +188,11 @@ in the same form.
 Case    Failing case                          Severity   Fix or reason for none                    Covered by
 ======  ====================================  =========  ========================================  ====================================
 W13     A register access acknowledged just   serious    Fixed in release 2.0. A core reset        +test=regresets (25 errors on
-        before rst_n is carried out again                clears the request level at once in       release 1.3's port, none on 2.0's);
-        after the release when the host                  every state, and a level held through     make mutant-proofs (reg_port_release,
-        still holds reg_req, because the                 either reset is not taken again           without the host's rule); both
-        request synchronizer resets to 0 and             (*Ebro-GDM design specification*,         grades' release runs of 2.0
-        its armed check then passes.                     section 6.3). The host's rule is gone.
+        before rst_n is carried out again                clears the request level at once in       release 1.3's port, none on
+        after the release when the host                  every state, and a level held through     2.0's); make mutant-proofs
+        still holds reg_req, because the                 either reset is not taken again           (reg_port_release, without the
+        request synchronizer resets to 0 and             (*Ebro-GDM design specification*,         host's rule); both grades' release
+        its armed check then passes.                     section 6.3). The host's rule is gone.    runs of 2.0
 W14     The flow's SRAM views with clock      minor      A view is replaced only when its content  make final-ebro_gdm twice with
         lead were written again by date                  changes.                                  flow.mk touched between (no stage
         after every edit of flow.mk, which                                                         redone)
@@ -221,7 +221,7 @@ W17     The mutant proofs rest on rules       minor      Partly fixed in release
                                                          handshake stay argued.
 W18     The release netlist keeps the spare   minor      Fixed in release 2.0, whose top level is  sign-off equiv of release 2.0's runs;
         names of the four new flip-flops                 placed and routed from its RTL: the       make own-scan-shift
-        (spare_c21_dff, spare_c40_dff,                   FRAMING flip-flops carry their functional
+        (spare_c21_dff, spare_c40_dff,                   FRAMING flip-flops carry their own
         spare_c22_dff, spare_c08_dff for                 names and stand in the scan chains, and
         framing[8] to [11]).                             every spare is free.
 W19     The released GDS file of release 1.1  minor      From release 1.3 the release record       make handoff (MANIFEST.tsv);
@@ -387,6 +387,17 @@ W33     The bin inputs' hold margin rests on  minor      None. Taking inverter p
         ports' input gates, which the tree               margin from +0.041 to +0.070 ns, but      signoff-trial3-top)
         builder pads with up to nine                     setup, skew and the port registers'
         inverters.                                       spread got worse, so it was not kept.
+W34     After the top level was rebuilt by    minor      Fixed. The hand-off refuses a             make handoff (it failed on that
+        make final-ebro_gdm, the hand-off                spares.tsv older than its level's GDS.    input, run handoff-2.0-1)
+        took release 1.3's spares.tsv (28
+        spares used), since only make
+        signoff-layouts writes the list.
+W35     The top level's supply margins        minor      None. Every limit is met; the cause is    sign-off ir; make own-joined-grid;
+        thinned with the new placement: at               the placement at the west end of the      runs/release-2.0.rst, section 3
+        125 MHz its IR drop is 0.960%                    spine, where the bin inputs come in,
+        against 1.0% (0.885% in release                  with 27 input buffers and a clock
+        1.3), and the joined grid's VSS                  buffer of drive 16 of the bin ports'
+        drop at 125 C is 1.853% against 2%.              gated tree.
 ======  ====================================  =========  ========================================  ====================================
 
 8. Mutant survivors of releases 1.2 to 2.0
@@ -394,10 +405,14 @@ W33     The bin inputs' hold margin rests on  minor      None. Taking inverter p
 
 The release runs of release 1.2 left the survivors given in the following
 table, five of the partition's draw (run signoff-gdm_core-14) and two of
-the top level's (run signoff-ebro_gdm-13). The release runs of release 1.3 left the same
-survivors at both clocks. Each is answered by a property proof with a bad
-case that fails. Survivors that release 1.1 had and that new tests now
-catch are given in *Ebro-GDM design specification*, section 10.3.
+the top level's (run signoff-ebro_gdm-13). The release runs of release 1.3
+left the same survivors at both clocks. The release runs of release 2.0
+left the same five of the partition's draw at both clocks (runs
+signoff-gdm_core-16 and signoff-gdm_core_125-3) and ebro_gdm 23 alone of
+the top level's (run signoff-ebro_gdm-15), whose own proof took ebro_gdm 10
+as equal. Each is answered by a property proof with a bad case that fails.
+Survivors that release 1.1 had and that new tests now catch are given in
+*Ebro-GDM design specification*, section 10.3.
 
 =============  ==============================  ==============================================  ==============================
 Survivor       Mutant                          Reason it stands                                Proof
@@ -414,13 +429,17 @@ gdm_core 106   rtl/gdm_mbist.sv:170, second    changes only the BIST data pins w
                stuck at 1                      is low                                          (mbist_second)
 gdm_core 104   rtl/gdm_mbist.sv:308, done      shows at the partition's own mbist_done during  make mutant-proofs
                raised early                    a run; the top level reads it only with busy    (mbist_done, with the top
-                                               low, so no top-level port shows it              level's sequencer)
+                                               low, so no top-level port shows it. The         level's sequencer);
+                                               partition BIST bench catches it, and a release  +test=partition_bist
+                                               counts the design's own bench alone
 ebro_gdm 10    rtl/gdm_ref_store.sv:95,        a second done with cfg_ack high, which the      make mutant-proofs
                cfg_read_issued also set by     register block ignores under the one-access     (cfg_read_issued)
                writes                          handshake (interface, section 2)
-ebro_gdm 23    rtl/gdm_sync.sv:15, the         no change at the ports while the host drops an  make mutant-proofs
-               request synchronizer's first    acknowledged reg_req a reg_clk period before    (reg_port_release)
-               stage never reset               rst_n is released (interface, section 5)
+ebro_gdm 23    rtl/gdm_sync.sv:15, the         no change at the ports: from release 2.0 the    make mutant-proofs
+               request synchronizer's first    core reset holds the request level low, so the  (reg_port_release, with the
+               stage never reset               first stage takes 0 before the core side is     host and both resets free)
+                                               released (releases 1.2 and 1.3 needed the
+                                               host's rule)
 =============  ==============================  ==============================================  ==============================
 
 Bench runs are named by their plusargs, sign-off checks by their names in

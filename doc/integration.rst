@@ -54,8 +54,9 @@ spares      ``spares.tsv`` of each level: every spare cell      one for each lev
             with its master, place, cluster and state (used
             or free)
 masks       ``changed_masks.txt`` and ``mask_layers.tsv`` of    one
-            the top level: the layers that differ from the
-            base layers of release 1.1, with the XOR of each
+            the partition: the layers that differ from the
+            partition's GDS of release 1.3 (none), with the
+            XOR of each
 reports     setup and hold of every mode and corner, flat       as run
             timing through the hierarchy, static IR drop of
             each level and of the joined grid, current density
@@ -188,8 +189,8 @@ the taps comes on top of it.
 Both resets are asserted asynchronously and released inside the block
 through synchronizers. The host resets the block as follows.
 
-#. With both clocks running, assert ``rst_n`` and ``reg_rst_n`` low for at
-   least 80 ns.
+#. With both clocks running and ``reg_req`` low, assert ``rst_n`` and
+   ``reg_rst_n`` low for at least 80 ns.
 #. Release both. The register port takes requests at once, and one made
    before the ``clk`` domain is released waits for it.
 #. Keep ``mbist_mode`` low, unless a BIST run is wanted (section 7).
@@ -199,7 +200,12 @@ loaded, the history-valid flags are clear and ``m_axis_tvalid`` is low.
 The SRAMs keep their content, but a reset during a write can damage a
 reference word, so the host writes every reference again before marking it
 loaded. Either reset can also be asserted alone, with the effects given in
-*Ebro-GDM design specification*, section 6.2. A reset while a frame is being
+*Ebro-GDM design specification*, section 6.2. From release 2.0 the host
+needs no rule for a register access that a reset meets: a request level
+that it still holds after either reset is never carried out again, and the
+outcome of each case is given in *Ebro-GDM design specification*,
+section 6.3. An access that a reset cut may have been done, so a host that
+repeats a ``CORE_DATA`` access reads ``CORE_ADDR`` first. A reset while a frame is being
 sent cuts the frame off without TLAST, so the sink discards a frame that
 has not ended with TLAST. In test mode (``test_mode`` high) the
 synchronizers are bypassed, and the reset pins act on the flip-flops
@@ -362,59 +368,54 @@ a leaf buffer of the register's own gated clock, which the change must
 time. ``spares.tsv`` marks each spare used or free, and the own spare check
 judges the amount and the reach of the free ones only.
 
-Release 1.2 is such a change at the top level (*Metal-only change of
-release 1.2*). It uses 28 spares of the spine and none of the partition.
-The spares left are given in the following table.
+Release 1.2 was such a change at the top level (*Metal-only change of
+release 1.2*). Release 2.0 places and routes the top level from its RTL
+again, so its spares are placed afresh and every spare of both levels is
+free, as given in the following table (``make own-spares`` on the release
+layouts).
 
 ==================  =========  ========  ======  =====  ==========  ===========
 Level               Clusters   Gates     Flip-   Ties   Used        Largest
                                          flops                      reach (um)
 ==================  =========  ========  ======  =====  ==========  ===========
 ``gdm_core``        38         456       38      152    0           99.3
-``ebro_gdm`` spine  46         528       42      184    28          94.8
+``ebro_gdm`` spine  46         552       46      184    0           94.6
 ==================  =========  ========  ======  =====  ==========  ===========
 
-12. Release 1.2 and its masks
-=============================
+12. Releases and their masks
+============================
 
-Release 1.2 keeps every base layer of release 1.1 and changes metal and
-via layers only. ``make mask-compare`` holds the release GDS to the base
-layers of release 1.1 layer by layer and writes the changed layers to
-``changed_masks.txt`` of the hand-off. The layers that differ are given in
-the following table (run mask-1.2-1).
+Release 2.0 is a base-layer revision of the top level. A chip team that
+holds release 1.3 changes the following.
 
-===============  =========  ==============  ======================================
-Layer            GDS        XOR area (um2)  Mask
-===============  =========  ==============  ======================================
-Metal1           8/0        0               same geometry, 56 more shapes that lie
-                                            inside existing Metal1
-Via1             19/0       2.5             new
-Metal2           10/0       183.0           new
-Via2             29/0       10.3            new
-Metal3           30/0       562.5           new
-Via3             49/0       5.7             new
-Metal4           50/0       749.6           new
-Via4             66/0       5.6             new
-Metal5           67/0       859.7           new
-===============  =========  ==============  ======================================
+* The register port needs no host rule at ``rst_n`` any more. A request
+  level that the host still holds after either reset is never carried out
+  again, and the host sees the outcomes of *Ebro-GDM design
+  specification*, section 6.3. The host holds ``reg_req`` low during the
+  power-up reset, and reads ``CORE_ADDR`` before it repeats a
+  ``CORE_DATA`` access that a reset cut.
+* Every mask of the top level is new, since its cells are placed afresh.
+  The top level's ports, pin places, outline, supply taps and timing
+  budgets are those of release 1.3.
+* The partition ``gdm_core`` is unchanged. Its GDS equals the one handed
+  off with release 1.3 on every layer (``make mask-compare`` in equality
+  mode, run mask-2.0-1), and its abstract and timing views are the same files.
 
-A chip team that holds release 1.1 masks orders eight new masks, Via1 to
-Via4 and Metal2 to Metal5. The Metal1 mask is the same, since the merged
-Metal1 shapes are equal, and TopVia1, TopMetal1, TopVia2 and TopMetal2 are
-unchanged. All other layers, from the wells to the contacts, are equal.
+The register ID stays 0x4744_4D01, since *Ebro-GDM interface* gives no
+revision field in it. A release 2.0 part is told from a release 1.3 part by
+its mask set, and in the system by a register access held through a
+reset, which release 2.0 never repeats.
 
-The register ID stays 0x4744_4D01. It names the design, and *Ebro-GDM
-interface* gives no revision field in it, so the RTL of release 1.2 keeps
-it, and a new value would also be a change of its read multiplexer in
-metal. A release 1.2 part is told from a release 1.1 part by the mask
-revision of its metal layers. In the system, a run in which the alignment
-drops a head sets one of FRAMING bits 11:8 in a release 1.2 part and leaves
-them 0 in a release 1.1 part.
+Release 1.2 kept every base layer of release 1.1 and changed eight masks,
+Via1 to Via4 and Metal2 to Metal5 (run mask-1.2-1). Release 1.3 used the
+masks of release 1.2. A release 1.2 part is told from a release 1.1 part
+by the mask revision of its metal layers, and in the system by FRAMING
+bits 11:8, which stay 0 in a release 1.1 part.
 
 13. The 125 MHz speed grade
 ===========================
 
-The release 1.2 parts are also rated for a 125 MHz core clock, for an
+The parts are also rated for a 125 MHz core clock, for an
 interrogator whose 250 MS/s converter hands over one bin per core every
 8.000 ns. The grade uses the same masks and behaves as the 115.2 MHz part
 in every cycle. Only the period of ``clk`` in ``func``, ``scan_capture``
@@ -448,8 +449,8 @@ own cells and SRAMs and the partition's run is counted four times.
 ===================  ===================  ===================  ===================  ===================
 Clock                Typical power        Typical current      Slow-corner power    Slow-corner current
 ===================  ===================  ===================  ===================  ===================
-115.2 MHz            72.08 mW             60.1 mA at 1.20 V    59.70 mW             55.3 mA at 1.08 V
-125 MHz              78.20 mW             65.2 mA at 1.20 V    64.76 mW             60.0 mA at 1.08 V
+115.2 MHz            72.43 mW             60.4 mA at 1.20 V    59.99 mW             55.5 mA at 1.08 V
+125 MHz              78.58 mW             65.5 mA at 1.20 V    65.08 mW             60.3 mA at 1.08 V
 ===================  ===================  ===================  ===================  ===================
 
 The chip's supply must deliver the larger current of each clock with the
@@ -465,14 +466,14 @@ functional test at 8.000 ns. The sign-off times scan capture and BIST at
 and the shift pass at 8.000 ns at both corners. No part has been tested.
 
 The shortest ``clk`` period that the layouts meet at the slow corner with
-every margin is 7.690 ns (130.0 MHz), set by the top level's alignment FIFO
-path from ``u_align.g_fifo[0].entry[0][8]`` to
-``u_align.g_fifo[3].entry[0][1]``. The partition alone meets 7.346 ns
+every margin is 7.5632 ns (132.2 MHz), set by the top level's alignment
+FIFO path from ``u_align.g_fifo[0].entry[0][8]`` to
+``u_align.g_fifo[3].entry[1][28]``. The partition alone meets 7.3452 ns
 (136.1 MHz), set by the CORDIC path from stage 3 to stage 4 of
 ``y_stage[20]``. Both figures are computed from the worst setup paths of
-each mode and confirmed by a slack run at that period (runs fmax-ebro_gdm-1,
-+0.0002 ns, and fmax-gdm_core-1, +0.0008 ns). They are datasheet figures,
-not a grade.
+each mode and confirmed by a slack run at that period (runs fmax-ebro_gdm-2,
++0.0008 ns at 7.564 ns, and fmax-gdm_core-1, +0.0008 ns at 7.346 ns on the
+same partition layout). They are datasheet figures, not a grade.
 
 14. Delay files and timed simulation
 ====================================
@@ -492,15 +493,17 @@ functional input near the clock edge is not captured.
 15. Known limitations
 =====================
 
-The limitations known at release 1.3 are given in the following table.
+The limitations known at release 2.0 are given in the following table.
 
 ====================================  ==========================================================
 Item                                  Figure or cause
 ====================================  ==========================================================
-hold margin of the top level          about 0.03 ns at the fast corner, at the bin inputs behind
-                                      the bin ports' gated clock tree (*Ebro-GDM release 1.1*)
-clock insertion delay                 4.80 ns against 5.1 ns, and the port registers within 0.29
+hold margin of the top level          +0.060 ns at the fast corner, at the bin inputs behind
+                                      the bin ports' gated clock tree (design review, W33)
+clock insertion delay                 4.77 ns against 5.1 ns, and the port registers within 0.23
                                       ns of their mean against 0.30 ns
+top level's IR drop                   0.960% against 1.0% at 125 MHz (0.884% at 115.2 MHz), at
+                                      the west end of the spine, where the bin inputs come in
 joined grid                           a resistive model with the LEF's resistances, raised to
                                       125 C for the slow case with the kit's coefficients and a
                                       handbook figure for the vias; in both cases the larger
@@ -515,35 +518,36 @@ timed simulation                      one corner per SDF file without derating; 
                                       faults, scan capture and functional traffic not timed; the
                                       flow's parasitics behind the SDF carry a tenth of the LEF's
                                       via resistance, so its delays are short; at 8.000 ns
-                                      ``reg_clk`` (40 ns) keeps one phase to ``clk``
+                                      ``reg_clk`` runs at six phases to ``clk``, 1.5 ns apart
 speed grade                           125 MHz from the sign-off's slow corner and the timed runs
                                       only; no part has been tested at either clock; Fmax is a
                                       projection confirmed by one slack run a level, without the
                                       other checks at that period
 DRC                                   metal fill and density are not run; the kit's extra rules
-                                      at the top level (``signoff/ebro_gdm_drc.toml``) pass only
+                                      at the top level (``signoff/ebro_gdm_drc.toml``) run only
                                       with the partition's signed-off run in the build folder,
-                                      which makes the partitions black boxes (run drc-ebro_gdm-6
-                                      on release 1.2); without it they mark 12,288 vertices of
-                                      Metal1 pin shapes 1 nm off grid inside the kit's SRAM
-                                      layout in the partitions (run drc-ebro_gdm-2, ``make
-                                      kit-macros``)
-register port at rst_n                the host must drop an acknowledged ``reg_req`` at least
-                                      one ``reg_clk`` period before ``rst_n`` is released, or
-                                      the access is carried out again (*Ebro-GDM interface*,
-                                      section 5); the RTL is left for the next base-layer
-                                      revision
-spare cells                           3.7% (partition) and 4.2% (spine) of the placed logic
-                                      cells free; the top level's margins without clusters
+                                      which makes the partitions black boxes (passed on release
+                                      1.2, run drc-ebro_gdm-6); on release 2.0's layout that run
+                                      (drc-ebro_gdm-7) had not ended when recorded; without the
+                                      partition's run they mark 12,288 vertices of Metal1 pin
+                                      shapes 1 nm off grid inside the kit's SRAM layout (run
+                                      drc-ebro_gdm-2, ``make kit-macros``)
+register port at a reset              the host holds ``reg_req`` low during the power-up reset,
+                                      since two flip-flops of the port have no reset; a reset
+                                      that arrives at a ``reg_clk`` edge is handled by the state
+                                      encoding, which no simulation or proof models; a
+                                      ``CORE_DATA`` access cut by a reset may have been done
+spare cells                           3.7% (partition) and 4.4% (spine) of the placed logic
+                                      cells, all free; the top level's margins without clusters
 metal-only change                     no new cells, no diodes, no timing repair but with spares;
-                                      the change file finds release 1.1's signals through the
-                                      structure of its netlist, so it serves that layout only;
-                                      the four new flip-flops keep their spare names in the
-                                      netlist
+                                      the stage has served one change (release 1.2), and a
+                                      change on release 2.0 needs its own change file and a
+                                      ``frozen`` section in the top level's configuration
 mutants                               survivors whose ports show no change, answered by property
                                       proofs (``make mutant-proofs``) that rest on rules of
-                                      *Ebro-GDM interface*, section 2 and 5; the partition's
-                                      early engine done, seen at its own ``mbist_done`` only
+                                      *Ebro-GDM interface*, section 2; the partition's early
+                                      engine done, caught by the partition BIST bench, which a
+                                      release does not count
 flow stages                           files that a hook reads other than by source (the
                                       partition's scan chain report at the top level), the
                                       flow's own scripts and platform files and variables set on
@@ -552,8 +556,9 @@ flow stages                           files that a hook reads other than by sour
                                       throughout
 ====================================  ==========================================================
 
-The mutant survivors of release 1.2 and the proofs that answer them are
-given in the following table.
+The mutant survivors of releases 1.2 to 2.0 and the proofs that answer
+them are given in the following table. Release 2.0's own proof took
+ebro_gdm 10 as equal.
 
 =============  ==============================  ==============================================  ==============================
 Survivor       Mutant                          Reason it stands                                Proof
@@ -570,11 +575,13 @@ gdm_core 106   rtl/gdm_mbist.sv:170, second    changes only the BIST data pins w
                stuck at 1                      is low                                          (mbist_second)
 gdm_core 104   rtl/gdm_mbist.sv:308, done      shows at the partition's own mbist_done during  make mutant-proofs
                raised early                    a run; the top level reads it only with busy    (mbist_done, with the top
-                                               low, so no top-level port shows it              level's sequencer)
+                                               low, so no top-level port shows it; the         level's sequencer);
+                                               partition BIST bench catches it outside a       +test=partition_bist
+                                               release
 ebro_gdm 10    rtl/gdm_ref_store.sv:95,        a second done with cfg_ack high, which the      make mutant-proofs
                cfg_read_issued also set by     register block ignores under the one-access     (cfg_read_issued)
                writes                          handshake (interface, section 2)
-ebro_gdm 23    rtl/gdm_sync.sv:15, the         no change at the ports while the host drops an  make mutant-proofs
-               request synchronizer's first    acknowledged reg_req a reg_clk period before    (reg_port_release)
-               stage never reset               rst_n is released (interface, section 5)
+ebro_gdm 23    rtl/gdm_sync.sv:15, the         no change at the ports, since the core reset    make mutant-proofs
+               request synchronizer's first    holds the request level low, so the first       (reg_port_release, with the
+               stage never reset               stage takes 0 before the core side is released  host and both resets free)
 =============  ==============================  ==============================================  ==============================

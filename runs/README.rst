@@ -139,4 +139,19 @@ signoff-ebro_gdm-14        ebro_gdm    release         +0.990    0         +0.02
 mask-1.2-2                 ebro_gdm    mask compare    --        --        --      --        --      --                     release-1.3.rst
 mask-1.3-1                 ebro_gdm    mask compare    --        --        --      --        --      --                     release-1.3.rst
 mask-1.3-2                 ebro_gdm    mask compare    --        --        --      --        --      --                     release-1.3.rst
+signoff-trial1-top         ebro_gdm    GDS             +0.987    0         +0.041  --        --      --                     release-2.0.rst
+signoff-trial2-top         ebro_gdm    GDS             +1.218    0         +0.083  --        --      --                     release-2.0.rst
+signoff-trial3-top         ebro_gdm    GDS             +0.933    0         +0.070  --        --      --                     release-2.0.rst
+signoff-l1-top             ebro_gdm    GDS             +1.117    0         +0.060  --        --      --                     release-2.0.rst
+drc-ebro_gdm-7             ebro_gdm    extra DRC       --        --        --      --        --      --                     release-2.0.rst
+signoff-gdm_core-16        gdm_core    release         +1.335    0         +0.085  --        0       301,479 + 393,385      release-2.0.rst
+signoff-gdm_core_125-3     gdm_core    release         +0.655    0         +0.085  --        0       301,479 + 393,385      release-2.0.rst
+power-slow-gdm_core-2      gdm_core    power, slow     --        --        --      --        --      --                     release-2.0.rst
+power-slow-ebro_gdm-3      ebro_gdm    power, slow     --        --        --      --        --      --                     release-2.0.rst
+signoff-ebro_gdm-15        ebro_gdm    release         +1.117    0         +0.060  --        0       331,687 + 186,361      release-2.0.rst
+fmax-ebro_gdm-2            ebro_gdm    slack 7.564     +0.001    0         +0.060  --        --      --                     fmax.rst
+signoff-ebro_gdm_125-2     ebro_gdm    release         +0.437    0         +0.060  --        0       331,687 + 186,361      release-2.0.rst
+mask-2.0-1                 gdm_core    mask compare    --        --        --      --        --      --                     release-2.0.rst
+power-slow-gdm_core_125-2  gdm_core    power, slow     --        --        --      --        --      --                     release-2.0.rst
+power-slow-ebro_gdm_125-3  ebro_gdm    power, slow     --        --        --      --        --      --                     release-2.0.rst
 =========================  ==========  ==============  ========  ========  ======  ========  ======  =====================  ====================
