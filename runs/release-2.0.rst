@@ -302,6 +302,13 @@ power, slow corner                   59.70 mW          59.99 mW          64.76 m
 coverage, top (lines, branches)      98.8%, 98.0%      98.8%, 98.0%      98.8%, 98.0%      98.8%, 98.0%
 mutants, top (all, control)          28, 20            29, 20            28, 20            29, 20
 bench run time, top                  25.9 s            28.0 s            --                30.6 s
+spares' reach, partition and spine   99.3, 94.8 um     99.3, 94.6 um     as 115.2 MHz      as 115.2 MHz
+SRAM clock lead, slow corner         1.09 to 1.13 ns   1.09 to 1.13 ns   as 115.2 MHz      as 115.2 MHz
+utilization, channels                51.61%, 24.96 um  51.61%, 24.96 um  as 115.2 MHz      as 115.2 MHz
+timed runs, violations               0                 0                 0                 0, and at six
+                                                                                           offsets
+DRC and LVS (release runs)           clean             clean             clean             clean
+Fmax                                 130.0 MHz         132.2 MHz         as 115.2 MHz      as 115.2 MHz
 ===================================  ================  ================  ================  ================
 
 Every timing margin is wider than release 1.3's, from the new placement and
