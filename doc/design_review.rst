@@ -398,6 +398,12 @@ W35     The top level's supply margins        minor      None. Every limit is me
         against 1.0% (0.885% in release                  with 27 input buffers and a clock
         1.3), and the joined grid's VSS                  buffer of drive 16 of the bin ports'
         drop at 125 C is 1.853% against 2%.              gated tree.
+W36     The first top-level release runs      minor      Fixed for release 2.0: make views         make signoff from a clean clone (run
+        of release 2.0 passed rebuilt on                 renewed the files, and the top level's    clean-signoff-2.0-1 failed rebuilt);
+        release 1.3's mode SDC files,                    release runs were repeated. make signoff  signoff-ebro_gdm-16,
+        because the layout was built with                builds the views before its runs; a run   signoff-ebro_gdm_125-3
+        make final-ebro_gdm, which leaves                after make final-ebro_gdm alone does
+        build/views as it was.                           not.
 ======  ====================================  =========  ========================================  ====================================
 
 8. Mutant survivors of releases 1.2 to 2.0
@@ -409,7 +415,7 @@ the top level's (run signoff-ebro_gdm-13). The release runs of release 1.3
 left the same survivors at both clocks. The release runs of release 2.0
 left the same five of the partition's draw at both clocks (runs
 signoff-gdm_core-16 and signoff-gdm_core_125-3) and ebro_gdm 23 alone of
-the top level's (run signoff-ebro_gdm-15), whose own proof took ebro_gdm 10
+the top level's (runs signoff-ebro_gdm-15 and -16), whose own proof took ebro_gdm 10
 as equal. Each is answered by a property proof with a bad case that fails.
 Survivors that release 1.1 had and that new tests now catch are given in
 *Ebro-GDM design specification*, section 10.3.

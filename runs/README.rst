@@ -148,10 +148,13 @@ signoff-gdm_core-16        gdm_core    release         +1.335    0         +0.08
 signoff-gdm_core_125-3     gdm_core    release         +0.655    0         +0.085  --        0       301,479 + 393,385      release-2.0.rst
 power-slow-gdm_core-2      gdm_core    power, slow     --        --        --      --        --      --                     release-2.0.rst
 power-slow-ebro_gdm-3      ebro_gdm    power, slow     --        --        --      --        --      --                     release-2.0.rst
-signoff-ebro_gdm-15        ebro_gdm    release         +1.117    0         +0.060  --        0       331,687 + 186,361      release-2.0.rst
+signoff-ebro_gdm-15        ebro_gdm    sign-off        +1.117    0         +0.060  --        0       331,687 + 186,361      release-2.0.rst
 fmax-ebro_gdm-2            ebro_gdm    slack 7.564     +0.001    0         +0.060  --        --      --                     fmax.rst
-signoff-ebro_gdm_125-2     ebro_gdm    release         +0.437    0         +0.060  --        0       331,687 + 186,361      release-2.0.rst
+signoff-ebro_gdm_125-2     ebro_gdm    sign-off        +0.437    0         +0.060  --        0       331,687 + 186,361      release-2.0.rst
 mask-2.0-1                 gdm_core    mask compare    --        --        --      --        --      --                     release-2.0.rst
 power-slow-gdm_core_125-2  gdm_core    power, slow     --        --        --      --        --      --                     release-2.0.rst
 power-slow-ebro_gdm_125-3  ebro_gdm    power, slow     --        --        --      --        --      --                     release-2.0.rst
+signoff-ebro_gdm-16        ebro_gdm    release         +1.117    0         +0.060  --        0       331,687 + 186,361      release-2.0.rst
+signoff-ebro_gdm_125-3     ebro_gdm    release         +0.437    0         +0.060  --        0       331,687 + 186,361      release-2.0.rst
+mask-2.0-2                 gdm_core    mask compare    --        --        --      --        --      --                     release-2.0.rst
 =========================  ==========  ==============  ========  ========  ======  ========  ======  =====================  ====================
