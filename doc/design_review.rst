@@ -404,6 +404,13 @@ W36     The first top-level release runs      minor      Fixed for release 2.0: 
         because the layout was built with                builds the views before its runs; a run   signoff-ebro_gdm_125-3
         make final-ebro_gdm, which leaves                after make final-ebro_gdm alone does
         build/views as it was.                           not.
+W37     The top level's extra-rule DRC of     minor      None in release 2.0: run drc-ebro_gdm-7   drc-ebro_gdm-7 (ERROR); sign-off drc
+        release 2.0 lost one of its six                  is recorded as incomplete. It needs the   of every release run
+        parts to the kernel's memory limit               partition's own run in the build folder
+        when it ran beside the release runs,             before it starts, and the machine to
+        and it started before the                        itself.
+        partition's run had judged the
+        partition's GDS.
 ======  ====================================  =========  ========================================  ====================================
 
 8. Mutant survivors of releases 1.2 to 2.0

@@ -528,7 +528,8 @@ DRC                                   metal fill and density are not run; the ki
                                       with the partition's signed-off run in the build folder,
                                       which makes the partitions black boxes (passed on release
                                       1.2, run drc-ebro_gdm-6); on release 2.0's layout that run
-                                      (drc-ebro_gdm-7) had not ended when recorded; without the
+                                      (drc-ebro_gdm-7) lost one of its six extra parts to memory
+                                      and is incomplete; without the
                                       partition's run they mark 12,288 vertices of Metal1 pin
                                       shapes 1 nm off grid inside the kit's SRAM layout (run
                                       drc-ebro_gdm-2, ``make kit-macros``)

@@ -17,9 +17,10 @@ specification*, section 6.3). The partition's RTL and layout are those of
 release 1.3. The locked limits are unchanged, and both speed grades
 (115.2 MHz and 125 MHz) are signed off.
 
-The figures below come from runs on the sources of commit a3140d5 (the commits after it change records, documents and the Fmax
-configuration only). The
-top level was built with ``make final-ebro_gdm THREADS=8`` (3 min 35 s,
+The figures below come from runs on the sources of commit 2a571aa for the
+top level and a3140d5 for the partition; the commits between them change
+the top level's mode SDC files, records, documents and the Fmax
+configuration. The top level was built with ``make final-ebro_gdm THREADS=8`` (3 min 35 s,
 layout l1). The partition was not placed or routed again: its netlist, DEF,
 abstract and timing views are the files that the release 1.3 runs hashed,
 and its GDS differs from the one handed off with release 1.3 only in its
@@ -223,8 +224,8 @@ bench-w13-2.0-1             ebro_gdm      ``--only design,bench,coverage,       
 layout l1                   ebro_gdm      ``make final-ebro_gdm``                routed, 3 min 35 s (the release layout)
 signoff-l1-top              ebro_gdm      ``--only slack,clocks,electrical``,    PARTIAL: 3 passed
                                           -j 4
-drc-ebro_gdm-7              ebro_gdm      ``signoff/ebro_gdm_drc.toml --only     not ended when recorded (started at the
-                                          drc``, -j 6                            layout l1, over 2 h 30 min)
+drc-ebro_gdm-7              ebro_gdm      ``signoff/ebro_gdm_drc.toml --only     ERROR, 4 h 21 min: part extra0 stopped by
+                                          drc``, -j 6                            the kernel for memory; see section 9
 bench-w13-core-1            gdm_core      ``--only design,bench,coverage,        PARTIAL: 4 passed, 9 min 29 s; mutants 29
                                           mutants`` with the partition BIST      of 30 and 17 of 20 (104 caught)
                                           bench, -j 5
@@ -256,21 +257,54 @@ own-joined-grid_125-2.0-2   both          ``make own-joined-grid                
 handoff-2.0-1               both          ``make handoff``                       139 files; took release 1.3's spares.tsv of
                                                                                  the top level (section 8)
 handoff-2.0-2               both          ``make handoff``                       139 files, 513 s
+clean-signoff-2.0-1         both          ``make signoff`` with ``--release``    layouts byte-equal to the release's (DEF of
+                                          and ``THREADS=8`` in a clean clone     both levels); gdm_core SIGNOFF PASS (30
+                                          of 3087dcb                             passed, lock not applicable outside the
+                                                                                 project's folder); ebro_gdm SIGNOFF FAIL:
+                                                                                 rebuilt, the committed mode SDC files were
+                                                                                 release 1.3's; 46 min 26 s
+views-2.0-1                 both          ``make views``                         the top level's eight mode SDC files renewed,
+                                                                                 equal to the clean clone's
+signoff-ebro_gdm-16         ebro_gdm      ``--release``                          SIGNOFF PASS: 32 passed, 19 min 23 s
+signoff-ebro_gdm_125-3      ebro_gdm      ``--release``                          SIGNOFF PASS: 32 passed, 20 min 17 s
+own-checks-2.0-2            both          ``make own-flat-timing                 flat timing and joined grid passed, the
+                                          own-joined-grid``                      same figures
+mask-2.0-2                  gdm_core      ``make mask-compare``, as mask-2.0-1   PASS: 34 layers, 0 differ
+antenna-probe-2.0-1         both          ``make antenna-probe``                 PASS: 0 markers at both levels, the bad
+                                                                                 case marked (14), 31 min 11 s
+handoff-2.0-3               both          ``make handoff``                       139 files, 436 s (the release hand-off)
 ==========================  ============  =====================================  ============================================
 
-The four release runs ended with SIGNOFF PASS, ``signoff/pending`` empty
-and ``record`` passed against ``runs/signoff.csv``. The partition's runs
-found ``frozen``, ``levels`` and ``faults`` not applicable, and the top
-level's ``frozen`` and ``faults``, since release 2.0 has no frozen layout
-and lists no fault run. ``signoff lock`` passed. The top level's 115.2 MHz run ended as follows
-(checks in the order they ended, times in seconds from the start)::
+The clean clone's run found that the committed mode SDC files of the top
+level (``views/ebro_gdm*.sdc``) were still release 1.3's: the release
+layout had been built with ``make final-ebro_gdm``, which leaves the views
+to ``make signoff-layouts``, so the build's views and the committed ones
+were both stale and the sign-off's ``rebuilt`` check passed in runs
+signoff-ebro_gdm-15 and signoff-ebro_gdm_125-2. Their port delays name
+reference pins of release 1.3's tree. The sign-off times the layout with
+``constraints/ebro_gdm.sdc``, not with these files, so no figure of those
+runs changes, but they were not release runs of the files that the
+release commits. ``make views`` renewed the eight files from the same
+layout, and the top level's release runs were repeated
+(signoff-ebro_gdm-16 and signoff-ebro_gdm_125-3), with the flat timing,
+joined grid, mask comparison and hand-off after them.
 
-    PASS  lvs          11 of 11 items passed, 879 s
-    PASS  gatesim      22 of 22 items passed, 900 s
-    PASS  power        4 of 4 items passed, 940 s
-    PASS  ir           2 of 2 items passed, 1008 s
-    PASS  drc          3 of 3 items passed, 1023 s
-    PASS  mutants      2 of 2 items passed, 1216 s
+The release runs (signoff-gdm_core-16, signoff-gdm_core_125-3,
+signoff-ebro_gdm-16 and signoff-ebro_gdm_125-3) ended with SIGNOFF PASS,
+``signoff/pending`` empty and ``record`` passed against
+``runs/signoff.csv``. The partition's runs found ``frozen``, ``levels`` and
+``faults`` not applicable, and the top level's ``frozen`` and ``faults``,
+since release 2.0 has no frozen layout and lists no fault run.
+``signoff lock`` passed. The top level's 115.2 MHz release run (signoff-ebro_gdm-16)
+ended as follows (checks in the order they ended, times in seconds from the
+start)::
+
+    PASS  power        4 of 4 items passed, 785 s
+    PASS  lvs          11 of 11 items passed, 811 s
+    PASS  ir           2 of 2 items passed, 867 s
+    PASS  gatesim      22 of 22 items passed, 871 s
+    PASS  drc          3 of 3 items passed, 938 s
+    PASS  mutants      2 of 2 items passed, 1158 s
     PASS  levels       1 of 1 items passed, 0 s
     PASS  goals        2 of 2 items passed, 0 s
     PASS  record       19 of 19 items passed, 0 s
@@ -301,7 +335,7 @@ power, typical                       72.08 mW          72.43 mW          78.20 m
 power, slow corner                   59.70 mW          59.99 mW          64.76 mW          65.08 mW
 coverage, top (lines, branches)      98.8%, 98.0%      98.8%, 98.0%      98.8%, 98.0%      98.8%, 98.0%
 mutants, top (all, control)          28, 20            29, 20            28, 20            29, 20
-bench run time, top                  25.9 s            28.0 s            --                30.6 s
+bench run time, top                  25.9 s            31.8 s            --                28.9 s
 spares' reach, partition and spine   99.3, 94.8 um     99.3, 94.6 um     as 115.2 MHz      as 115.2 MHz
 SRAM clock lead, slow corner         1.09 to 1.13 ns   1.09 to 1.13 ns   as 115.2 MHz      as 115.2 MHz
 utilization, channels                51.61%, 24.96 um  51.61%, 24.96 um  as 115.2 MHz      as 115.2 MHz
@@ -358,7 +392,8 @@ unchanged, so its confirmation stands from release 1.3 (fmax-gdm_core-1,
 ===========
 
 ``make handoff`` gave both grades' views and reports in ``build/handoff``
-(run handoff-2.0-2, 139 files, 513 s). Its manifest with each file's
+(run handoff-2.0-3, 139 files, 436 s, after the repeated top-level
+release runs). Its manifest with each file's
 SHA-256 is ``runs/handoff-2.0.manifest.tsv`` (generated by make handoff).
 Against release 1.3's manifest (``runs/handoff-1.3.manifest.tsv``) the
 files compare as given in the following table.
@@ -389,8 +424,8 @@ with 28 spares used, because ``make final-ebro_gdm`` does not write the
 list. The hand-off now refuses a ``spares.tsv`` older than its level's GDS
 (it failed on that input), and the lists were written again from the
 release layouts. ``scripts/handoff.py confirm`` against the four release
-runs' reports confirmed 14 of the 139 files by the hashes that the runs
-recorded, and none differed; the other 125 are files that no run names.
+runs' reports confirmed 22 of the 139 files by the hashes that the runs
+recorded, and none differed; the other 117 are files that no run names.
 
 
 9. Not run, or left as listed
@@ -398,16 +433,20 @@ recorded, and none differed; the other 125 are files that no run names.
 
 * Metal fill and the kit's density rules were not run, as in every
   release.
-* The top level's DRC with the kit's extra rules (drc-ebro_gdm-7) had not
-  ended when this was recorded; the sign-off's own DRC with the main rules
-  passed in all four release runs. The extra rules therefore stand
-  unchecked on release 2.0's top level.
+* The top level's DRC with the kit's extra rules (drc-ebro_gdm-7, started
+  on layout l1) ended in ERROR after 4 h 21 min: the kernel stopped its
+  part extra0 for memory (17 GB) while the release runs shared the machine.
+  Parts extra1 to extra5 and the front-end and well rules gave no marker.
+  The back-end part marked the 12,288 known off-grid vertices inside the
+  kit's SRAM layout (W9), because at the run's start no partition run had
+  judged the partition's GDS, whose date records had changed, so the
+  partitions were not black boxes. The rules of part extra0 stand
+  unchecked on release 2.0's top level; the sign-off's own DRC with the
+  main rules passed in all release runs.
 * The metal-only stage (``TOP_LAYOUT=metal``) and ``make eco-paths`` were
   not run, since release 2.0 has no metal-only change; the stage needs a
   change file and a ``frozen`` section for the next one. ``make
   eco-rehearsal`` was not run again on the partition, which is unchanged.
-* ``make antenna-probe`` (the stricter antenna deck) was not run on the new
-  top-level GDS; the sign-off's antenna and DRC checks passed.
 * The register port's behaviour when a reset arrives at a clock edge rests
   on the state encoding; the review modelled one inserted delay, and the
   proof no metastability (W31). The proof needs ``reg_req`` low at the
