@@ -5,6 +5,7 @@
     "rtl/gdm_sync.sv",
     "rtl/gdm_reset_sync.sv",
     "rtl/gdm_clock_gate.sv",
+    "rtl/gdm_change_gate.sv",
     "rtl/gdm_sram_512x64.sv",
     "rtl/gdm_sram_256x64.sv",
     "rtl/gdm_mbist.sv",

@@ -121,22 +121,61 @@ module gdm_bin_in
     end
   end
 
+  // The tag changes once a sweep at most, so its register opens only for
+  // a new one.
+  logic held_tag_clk;
+
+  gdm_change_gate #(
+    .WIDTH (TAG_BITS)
+  ) u_held_tag_gate (
+    .clk         (clk),
+    .enable      (read_valid),
+    .test_enable (scan_en),
+    .d           (input_tag),
+    .q           (held_tag),
+    .gclk        (held_tag_clk)
+  );
+
   always_ff @(posedge stage1_clk) begin
     stage1_data  <= input_data;
     held_index   <= input_index;
-    held_tag     <= input_tag;
     stage1_start <= (position == '0);
     stage1_end   <= bin_good && (position == '1);
   end
 
+  always_ff @(posedge held_tag_clk) begin
+    held_tag <= input_tag;
+  end
+
+  // The sideband changes a few times a gate of 16 bins, so its registers
+  // open only for a new value.
+  bin_side_t side_next;
+  logic      side_clk;
+
+  assign side_next.gate_start = stage1_start;
+  assign side_next.gate_end   = stage1_end;
+  assign side_next.grating    = held_index[BIN_BITS-1:POSITION_BITS];
+  assign side_next.tag        = held_tag;
+
+  gdm_change_gate #(
+    .WIDTH (SIDE_BITS)
+  ) u_side_gate (
+    .clk         (clk),
+    .enable      (stage1_valid),
+    .test_enable (scan_en),
+    .d           (side_next),
+    .q           (out_side),
+    .gclk        (side_clk)
+  );
+
   always_ff @(posedge stage2_clk) begin
-    out_data            <= stage1_data;
-    out_high            <= held_index[BIN_BITS-1];
-    out_odd             <= held_index[0];
-    out_side.gate_start <= stage1_start;
-    out_side.gate_end   <= stage1_end;
-    out_side.grating    <= held_index[BIN_BITS-1:POSITION_BITS];
-    out_side.tag        <= held_tag;
+    out_data <= stage1_data;
+    out_high <= held_index[BIN_BITS-1];
+    out_odd  <= held_index[0];
+  end
+
+  always_ff @(posedge side_clk) begin
+    out_side <= side_next;
   end
 
 endmodule

@@ -73,10 +73,30 @@ module gdm_cmul
   bin_side_t                     operand_side;
 
   always_ff @(posedge operand_clk) begin
-    bin_i        <= in_bin[15:0];
-    bin_q        <= in_bin[31:16];
-    ref_i        <= in_reference[15:0];
-    ref_q        <= in_reference[31:16];
+    bin_i <= in_bin[15:0];
+    bin_q <= in_bin[31:16];
+    ref_i <= in_reference[15:0];
+    ref_q <= in_reference[31:16];
+  end
+
+  // The sideband changes a few times a gate of 16 bins, so in each stage
+  // its registers open only for a new value.
+  logic operand_side_clk;
+  logic partial_side_clk;
+  logic out_side_clk;
+
+  gdm_change_gate #(
+    .WIDTH (SIDE_BITS)
+  ) u_operand_side_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .d           (in_side),
+    .q           (operand_side),
+    .gclk        (operand_side_clk)
+  );
+
+  always_ff @(posedge operand_side_clk) begin
     operand_side <= in_side;
   end
 
@@ -90,10 +110,24 @@ module gdm_cmul
   bin_side_t              partial_side;
 
   always_ff @(posedge partial_clk) begin
-    product_ii   <= bin_i * ref_i;
-    product_qq   <= bin_q * ref_q;
-    product_qi   <= bin_q * ref_i;
-    product_iq   <= bin_i * ref_q;
+    product_ii <= bin_i * ref_i;
+    product_qq <= bin_q * ref_q;
+    product_qi <= bin_q * ref_i;
+    product_iq <= bin_i * ref_q;
+  end
+
+  gdm_change_gate #(
+    .WIDTH (SIDE_BITS)
+  ) u_partial_side_gate (
+    .clk         (clk),
+    .enable      (operand_valid),
+    .test_enable (scan_en),
+    .d           (operand_side),
+    .q           (partial_side),
+    .gclk        (partial_side_clk)
+  );
+
+  always_ff @(posedge partial_side_clk) begin
     partial_side <= operand_side;
   end
 
@@ -111,8 +145,22 @@ module gdm_cmul
   assign product_q = PRODUCT_BITS'(product_qi) - PRODUCT_BITS'(product_iq);
 
   always_ff @(posedge sum_clk) begin
-    out_i    <= product_i[PRODUCT_BITS-1:PRODUCT_SHIFT];
-    out_q    <= product_q[PRODUCT_BITS-1:PRODUCT_SHIFT];
+    out_i <= product_i[PRODUCT_BITS-1:PRODUCT_SHIFT];
+    out_q <= product_q[PRODUCT_BITS-1:PRODUCT_SHIFT];
+  end
+
+  gdm_change_gate #(
+    .WIDTH (SIDE_BITS)
+  ) u_out_side_gate (
+    .clk         (clk),
+    .enable      (partial_valid),
+    .test_enable (scan_en),
+    .d           (partial_side),
+    .q           (out_side),
+    .gclk        (out_side_clk)
+  );
+
+  always_ff @(posedge out_side_clk) begin
     out_side <= partial_side;
   end
 

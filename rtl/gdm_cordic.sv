@@ -99,10 +99,33 @@ module gdm_cordic
     .gclk        (quadrant_clk)
   );
 
+  // z starts at 0 or half a turn, so only its top bit is held.
+  logic z_left;
+
   always_ff @(posedge quadrant_clk) begin
-    x_quadrant    <= left ? -x_start : x_start;
-    y_quadrant    <= left ? -y_start : y_start;
-    z_quadrant    <= left ? 16'h8000 : 16'h0000;
+    x_quadrant <= left ? -x_start : x_start;
+    y_quadrant <= left ? -y_start : y_start;
+    z_left     <= left;
+  end
+
+  assign z_quadrant = {z_left, {(PHASE_BITS - 1){1'b0}}};
+
+  // The sideband changes a few times a gate of 16 bins, so in each stage
+  // its registers open only for a new value.
+  logic side_quadrant_clk;
+
+  gdm_change_gate #(
+    .WIDTH (SIDE_WIDTH)
+  ) u_side_quadrant_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .d           (in_side),
+    .q           (side_quadrant),
+    .gclk        (side_quadrant_clk)
+  );
+
+  always_ff @(posedge side_quadrant_clk) begin
     side_quadrant <= in_side;
   end
 
@@ -121,6 +144,7 @@ module gdm_cordic
     localparam bit PAIR = (K1 < ITERATIONS);
 
     logic                  stage_clk;
+    logic                  side_clk;
     logic [PHASE_BITS-1:0] z_stage;
     logic [SIDE_WIDTH-1:0] side_stage;
 
@@ -130,6 +154,21 @@ module gdm_cordic
       .test_enable (scan_en),
       .gclk        (stage_clk)
     );
+
+    gdm_change_gate #(
+      .WIDTH (SIDE_WIDTH)
+    ) u_side_gate (
+      .clk         (clk),
+      .enable      (valid[s-1]),
+      .test_enable (scan_en),
+      .d           (side[s-1]),
+      .q           (side_stage),
+      .gclk        (side_clk)
+    );
+
+    always_ff @(posedge side_clk) begin
+      side_stage <= side[s-1];
+    end
 
     if (!LAST) begin : g_inner
       logic signed [MSB:0]   x_mid;
@@ -143,10 +182,9 @@ module gdm_cordic
       assign z_mid = rotate_z(z[s-1], y[s-1], 4'(K0));
 
       always_ff @(posedge stage_clk) begin
-        x_stage    <= rotate_x(x_mid, y_mid, 4'(K1));
-        y_stage    <= rotate_y(x_mid, y_mid, 4'(K1));
-        z_stage    <= rotate_z(z_mid, y_mid, 4'(K1));
-        side_stage <= side[s-1];
+        x_stage <= rotate_x(x_mid, y_mid, 4'(K1));
+        y_stage <= rotate_y(x_mid, y_mid, 4'(K1));
+        z_stage <= rotate_z(z_mid, y_mid, 4'(K1));
       end
 
       assign x[s] = x_stage;
@@ -159,13 +197,11 @@ module gdm_cordic
       assign z_mid = rotate_z(z[s-1], y[s-1], 4'(K0));
 
       always_ff @(posedge stage_clk) begin
-        z_stage    <= rotate_z(z_mid, y_mid, 4'(K1));
-        side_stage <= side[s-1];
+        z_stage <= rotate_z(z_mid, y_mid, 4'(K1));
       end
     end else begin : g_last_single
       always_ff @(posedge stage_clk) begin
-        z_stage    <= rotate_z(z[s-1], y[s-1], 4'(K0));
-        side_stage <= side[s-1];
+        z_stage <= rotate_z(z[s-1], y[s-1], 4'(K0));
       end
     end
 

@@ -68,15 +68,20 @@ module gdm_core_regs
     end
   end
 
-  // command fields only follow the port between accesses
-  gdm_clock_gate u_request_gate (
+  // Command fields follow the port between accesses, and their clock opens
+  // only when the port shows a new command.
+  logic [12:0] access_address;
+
+  gdm_change_gate #(
+    .WIDTH (46)
+  ) u_request_gate (
     .clk         (clk),
     .enable      (idle),
     .test_enable (scan_en),
+    .d           ({cfg_we, cfg_addr, cfg_wdata}),
+    .q           ({access_write, access_address, access_wdata}),
     .gclk        (request_clk)
   );
-
-  logic [12:0] access_address;
 
   always_ff @(posedge request_clk) begin
     access_write   <= cfg_we;

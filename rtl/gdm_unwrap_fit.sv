@@ -70,8 +70,26 @@ module gdm_unwrap_fit
   );
 
   always_ff @(posedge difference_clk) begin
-    last_phase      <= in_phase;
-    step            <= in_side.gate_start ? in_phase : in_phase - last_phase;
+    last_phase <= in_phase;
+    step       <= in_side.gate_start ? in_phase : in_phase - last_phase;
+  end
+
+  // The sideband changes a few times a gate of 16 bins, so in each stage
+  // its registers open only for a new value.
+  logic difference_side_clk;
+
+  gdm_change_gate #(
+    .WIDTH (SIDE_BITS)
+  ) u_difference_side_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .d           (in_side),
+    .q           (difference_side),
+    .gclk        (difference_side_clk)
+  );
+
+  always_ff @(posedge difference_side_clk) begin
     difference_side <= in_side;
   end
 
@@ -93,7 +111,23 @@ module gdm_unwrap_fit
   );
 
   always_ff @(posedge unwrap_clk) begin
-    unwrapped   <= difference_side.gate_start ? step_wide : unwrapped + step_wide;
+    unwrapped <= difference_side.gate_start ? step_wide : unwrapped + step_wide;
+  end
+
+  logic unwrap_side_clk;
+
+  gdm_change_gate #(
+    .WIDTH (SIDE_BITS)
+  ) u_unwrap_side_gate (
+    .clk         (clk),
+    .enable      (difference_valid),
+    .test_enable (scan_en),
+    .d           (difference_side),
+    .q           (unwrap_side),
+    .gclk        (unwrap_side_clk)
+  );
+
+  always_ff @(posedge unwrap_side_clk) begin
     unwrap_side <= difference_side;
   end
 
@@ -117,11 +151,28 @@ module gdm_unwrap_fit
   );
 
   always_ff @(posedge sum_clk) begin
-    phase_sum   <= unwrap_side.gate_start ? SUM_BITS'(unwrapped) : phase_sum + SUM_BITS'(unwrapped);
-    prefix      <= unwrap_side.gate_start ? '0 : prefix + PREFIX_BITS'(phase_sum);
+    phase_sum <= unwrap_side.gate_start ? SUM_BITS'(unwrapped) : phase_sum + SUM_BITS'(unwrapped);
+    prefix    <= unwrap_side.gate_start ? '0 : prefix + PREFIX_BITS'(phase_sum);
+    sum_end   <= unwrap_side.gate_end;
+  end
+
+  // Grating and tag change once a gate at most.
+  logic sum_name_clk;
+
+  gdm_change_gate #(
+    .WIDTH (GRATING_BITS + TAG_BITS)
+  ) u_sum_name_gate (
+    .clk         (clk),
+    .enable      (unwrap_valid),
+    .test_enable (scan_en),
+    .d           ({unwrap_side.grating, unwrap_side.tag}),
+    .q           ({sum_grating, sum_tag}),
+    .gclk        (sum_name_clk)
+  );
+
+  always_ff @(posedge sum_name_clk) begin
     sum_grating <= unwrap_side.grating;
     sum_tag     <= unwrap_side.tag;
-    sum_end     <= unwrap_side.gate_end;
   end
 
   assign read_word0         = sum_valid && sum_end;
