@@ -69,14 +69,21 @@ export SPARE_RADIUS          = 100
 
 # Clock tree
 # The port delays follow the mean register arrival once the tree stands,
-# so repair waits for the hook, which reads the constraints again.
-export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
+# so repair waits for the hook, which reads the constraints again. Leaves
+# of up to 12 registers, a slew aim of 0.20 ns (under 0.15 ns at the
+# typical corner) and cells of drive 2 and 4 took the tree from 2.66 to
+# about 1.9 mW; leaves of 8 at the library's 84 ps made 25 levels with
+# drive-8 and drive-16 cells (*Ebro-GDM power of release 2.0*, P2).
+export CTS_ARGS = -distance_between_buffers 100 -sink_clustering_size 12 -max_slew 0.20 \
+                  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_inv_2 sg13g2_inv_4}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(COMMON_DIR)/cts_repair.tcl
 export TIMING_SDC             = $(DESIGN_DIR)/flow.sdc
 
 # Repair
+# The SRAMs' read data pins allow 64 fF, and the extracted load came out
+# up to 8% over the repair's estimate, so repair keeps a fifth in hand.
+export CAP_MARGIN        = 20
 export HOLD_SLACK_MARGIN = 0.1
 
 # Fill without decap cells
