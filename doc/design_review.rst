@@ -404,13 +404,13 @@ W36     The first top-level release runs      minor      Fixed for release 2.0: 
         because the layout was built with                builds the views before its runs; a run   signoff-ebro_gdm_125-3
         make final-ebro_gdm, which leaves                after make final-ebro_gdm alone does
         build/views as it was.                           not.
-W37     The top level's extra-rule DRC of     minor      None in release 2.0: run drc-ebro_gdm-7   drc-ebro_gdm-7 (ERROR); sign-off drc
-        release 2.0 lost one of its six                  is recorded as incomplete. It needs the   of every release run
-        parts to the kernel's memory limit               partition's own run in the build folder
-        when it ran beside the release runs,             before it starts, and the machine to
-        and it started before the                        itself.
-        partition's run had judged the
-        partition's GDS.
+W37     The top level's extra-rule DRC of     minor      Closed: drc-ebro_gdm-8 ran on release     drc-ebro_gdm-8 (drc PASS, 1 h 7 min,
+        release 2.0 lost one of its six                  2.0's layout after the partition's        3.7 GB); make edge-shapes on its
+        parts to the kernel's memory limit               release run, with the partitions as       markers (PASS);
+        when it ran beside the release runs,             black boxes and no other large run        runs/release-2.0.rst, section 10
+        and it started before the                        beside it. Every part finished; the 4
+        partition's run had judged the                   markers are pieces of partition-edge
+        partition's GDS.                                 shapes whose whole shapes meet the rule.
 ======  ====================================  =========  ========================================  ====================================
 
 8. Mutant survivors of releases 1.2 to 2.0

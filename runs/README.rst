@@ -144,6 +144,7 @@ signoff-trial2-top         ebro_gdm    GDS             +1.218    0         +0.08
 signoff-trial3-top         ebro_gdm    GDS             +0.933    0         +0.070  --        --      --                     release-2.0.rst
 signoff-l1-top             ebro_gdm    GDS             +1.117    0         +0.060  --        --      --                     release-2.0.rst
 drc-ebro_gdm-7             ebro_gdm    extra DRC       --        --        --      --        --      --                     release-2.0.rst
+drc-ebro_gdm-8             ebro_gdm    extra DRC       --        --        --      --        0       --                     release-2.0.rst
 signoff-gdm_core-16        gdm_core    release         +1.335    0         +0.085  --        0       301,479 + 393,385      release-2.0.rst
 signoff-gdm_core_125-3     gdm_core    release         +0.655    0         +0.085  --        0       301,479 + 393,385      release-2.0.rst
 power-slow-gdm_core-2      gdm_core    power, slow     --        --        --      --        --      --                     release-2.0.rst

@@ -461,3 +461,47 @@ recorded, and none differed; the other 117 are files that no run names.
 * The ``reg_clk`` offsets at 8.000 ns sample the phase in 1.5 ns steps.
 * No locked limit was found to misstate the requirements, and
   ``signoff/pending`` is empty.
+
+10. Addendum: extra-rule DRC of the top level
+=============================================
+
+Run drc-ebro_gdm-8 completed the top level's DRC with the kit's extra rules
+on release 2.0's layout (W37). It ran from a worktree of the release commit
+600daec with a build folder that held copies of the release build's
+layouts, views and the partition's release run (signoff-gdm_core-16), whose
+report judged the same partition GDS, so the partitions were black boxes.
+No other run of more than 2 GB ran beside it::
+
+    signoff run signoff/ebro_gdm_drc.toml --only drc --out build/signoff-drc-extra-2.0 -j 8
+
+It took 1 h 7 min 26 s and at most 3.7 GB in one process. The parts are
+given in the following table.
+
+=======  ==========  ==========  =======
+Part     Time (s)    Memory      Markers
+=======  ==========  ==========  =======
+front    190         1.2 GB      0
+back     181         1.1 GB      0
+extra0   2,824       1.9 GB      0
+extra1   553         0.8 GB      0
+extra2   352         0.8 GB      0
+extra3   325         1.0 GB      0
+extra4   3,671       1.0 GB      0
+extra5   240         1.4 GB      4
+=======  ==========  ==========  =======
+
+The check's verdict::
+
+    PASS  drc          3 of 3 items passed, 4044 s
+            note: black boxes, not checked inside: gdm_core (passed in build/signoff/gdm_core/report.json)
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+The four markers of part extra5 are minimum-area markers (three M2.d on
+the partitions' south edges at y = 746.2 um and one M4.d at
+(1105.9, 1072.0) um). ``make edge-shapes DRC_BOXED_OUT=build/signoff-drc-extra-2.0``
+found each to be a piece, cut at a partition's outline, of a shape of the
+merged GDS whose whole area (0.1449 um2) meets the limit of 0.144 um2, and
+its bad cases failed as they must. Part extra0, which the kernel stopped in
+drc-ebro_gdm-7, ran in 47 min and 1.9 GB with the partitions as black boxes.
+Density was not checked, as in every release.
