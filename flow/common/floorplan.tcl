@@ -74,6 +74,12 @@ if { $::env(DESIGN_NAME) == "gdm_core" } {
   set height [snap_up $height $row_height]
   set width  [snap_up [expr {$::aspect * $height + $width_offset}] $site_width]
 
+  # A release that keeps the outline of an earlier one gives it here, and
+  # utilization rises with the cells that it adds.
+  if { [info exists ::partition_outline] } {
+    lassign $::partition_outline width height
+  }
+
   utl::report "Partition outline"
   utl::report [format "  flip-flops (as scan)      %10d"        $flop_count]
   utl::report [format "  cell area                 %10.0f um2"  $cell_area]

@@ -23,6 +23,11 @@ set ::ref_channel    100.0
 set ::column_gap     10.0
 set ::strip_min      60.0
 
+# The outline of releases 1.0 to 2.0 (the logic at 52% utilization), held
+# from release 2.1 on, whose change gates add cells and leave the outline,
+# the pins and the top level's floorplan as they were.
+set ::partition_outline {1391.04 733.32}
+
 # Top level: the partitions keep the cells of the top level only off their
 # edges, so that the central channel keeps rows and supply straps
 set ::partition_halo 2.0
