@@ -66,6 +66,7 @@ export PRE_IO_PLACEMENT_TCL          = $(COMMON_DIR)/pins.tcl
 export IO_PLACER_H                   = Metal3 Metal5
 export IO_PLACER_V                   = Metal2 Metal4
 export PLACE_DENSITY                 = 0.65
+export PRE_DETAIL_PLACE_TCL          = $(DESIGN_DIR)/spread_inputs.tcl
 
 # Placement: spare cell clusters after global placement, on a staggered
 # grid whose pitch leaves every logic cell within the radius of one
@@ -77,6 +78,9 @@ export SPARE_RADIUS          = 100
 # registers, balanced to the partitions before timing repair
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
+# Drive-16 tree cells at the spine's west end carried the worst rail
+# current density of release 2.0, so the tree is built of drive 8 at most.
+export CTS_BUF_LIST           = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8
 export PRE_CTS_TCL            = $(DESIGN_DIR)/clock_trunk.tcl
 export POST_CTS_TCL           = $(DESIGN_DIR)/clock_balance.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
