@@ -37,18 +37,18 @@ gdm_core,bench_cycles,14628
 gdm_core,bench_sustained_from_ns,1.42526e+06
 gdm_core,bench_sustained_to_ns,1.55571e+06
 gdm_core,bench_sweep_cycles,2048
-gdm_core,cell_area_um2,301479
+gdm_core,cell_area_um2,302551
 gdm_core,core_area_um2,1.02008e+06
 gdm_core,die_area_um2,1.02008e+06
 gdm_core,excepted_endpoints,0
 gdm_core,exceptions,2
-gdm_core,hold_slack_ns,0.084664
+gdm_core,hold_slack_ns,0.079631
 gdm_core,period_ns,8.68
-gdm_core,power_mw,15.7036
-gdm_core,setup_slack_ns,1.3348
-gdm_core,synth_cells,14343
+gdm_core,power_mw,13.4193
+gdm_core,setup_slack_ns,1.07919
+gdm_core,synth_cells,14804
 gdm_core,timed_endpoints,23152
-gdm_core,wire_length_um,969364
+gdm_core,wire_length_um,977523
 gdm_core_125,bench_cycles,14628
 gdm_core_125,bench_sustained_from_ns,1.31366e+06
 gdm_core_125,bench_sustained_to_ns,1.43388e+06
