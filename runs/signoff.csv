@@ -53,15 +53,15 @@ gdm_core_125,bench_cycles,14628
 gdm_core_125,bench_sustained_from_ns,1.31366e+06
 gdm_core_125,bench_sustained_to_ns,1.43388e+06
 gdm_core_125,bench_sweep_cycles,2048
-gdm_core_125,cell_area_um2,301479
+gdm_core_125,cell_area_um2,302551
 gdm_core_125,core_area_um2,1.02008e+06
 gdm_core_125,die_area_um2,1.02008e+06
 gdm_core_125,excepted_endpoints,0
 gdm_core_125,exceptions,2
-gdm_core_125,hold_slack_ns,0.084664
+gdm_core_125,hold_slack_ns,0.079631
 gdm_core_125,period_ns,8
-gdm_core_125,power_mw,17.0383
-gdm_core_125,setup_slack_ns,0.654797
-gdm_core_125,synth_cells,14343
+gdm_core_125,power_mw,14.5597
+gdm_core_125,setup_slack_ns,0.583134
+gdm_core_125,synth_cells,14804
 gdm_core_125,timed_endpoints,23152
-gdm_core_125,wire_length_um,969364
+gdm_core_125,wire_length_um,977523
