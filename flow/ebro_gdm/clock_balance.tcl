@@ -24,6 +24,21 @@ foreach inst [$block getInsts] {
 }
 utl::report "Clock balance: $resized tree buffers of drive 1 and 2 resized to drive 4"
 
+# Drive-16 cells of the clk tree drew the worst rail current density of
+# release 2.0 at the spine's west end; they become drive 8, and the steps
+# below balance the tree again. The reg_clk tree keeps what the tree
+# builder made.
+set resized 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { [string match clkbuf_* [$inst getName]] && ![string match *reg_clk* [$inst getName]]
+       && [regexp {^sg13g2_(buf|inv)_16$} $master -> kind] } {
+    replace_cell [$inst getName] sg13g2_${kind}_8
+    incr resized
+  }
+}
+utl::report "Clock balance: $resized clk tree cells of drive 16 resized to drive 8"
+
 # The tree is balanced on global routes, because the estimate from the
 # placement left the far ends of the spine about 0.4 ns later once routed
 lassign $::env(ROUTING_LAYERS) ::env(MIN_ROUTING_LAYER) ::env(MAX_ROUTING_LAYER)

@@ -174,6 +174,3 @@ set ::env(CTS_ARGS) [list -sink_clustering_enable \
                        -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
                        -repair_clock_nets \
                        -clk_nets $tree_nets]
-if { [info exists ::env(CTS_BUF_LIST)] && $::env(CTS_BUF_LIST) != "" } {
-  lappend ::env(CTS_ARGS) -buf_list $::env(CTS_BUF_LIST)
-}

@@ -78,9 +78,6 @@ export SPARE_RADIUS          = 100
 # registers, balanced to the partitions before timing repair
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
-# Drive-16 tree cells at the spine's west end carried the worst rail
-# current density of release 2.0, so the tree is built of drive 8 at most.
-export CTS_BUF_LIST           = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8
 export PRE_CTS_TCL            = $(DESIGN_DIR)/clock_trunk.tcl
 export POST_CTS_TCL           = $(DESIGN_DIR)/clock_balance.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
