@@ -3,19 +3,19 @@ ebro_gdm,bench_cycles,14628
 ebro_gdm,bench_sustained_from_ns,1.42526e+06
 ebro_gdm,bench_sustained_to_ns,1.55571e+06
 ebro_gdm,bench_sweep_cycles,2048
-ebro_gdm,cell_area_um2,331687
+ebro_gdm,cell_area_um2,330858
 ebro_gdm,core_area_um2,5.2861e+06
 ebro_gdm,die_area_um2,5.2861e+06
 ebro_gdm,excepted_endpoints,1150
 ebro_gdm,exceptions,10
-ebro_gdm,hold_slack_ns,0.059917
+ebro_gdm,hold_slack_ns,0.030077
 ebro_gdm,max_delays_ns,58.68
 ebro_gdm,period_ns,8.68
-ebro_gdm,power_mw,72.4291
-ebro_gdm,setup_slack_ns,1.11679
+ebro_gdm,power_mw,63.3484
+ebro_gdm,setup_slack_ns,0.854606
 ebro_gdm,synth_cells,12448
 ebro_gdm,timed_endpoints,26539
-ebro_gdm,wire_length_um,1.66162e+06
+ebro_gdm,wire_length_um,1.64253e+06
 ebro_gdm_125,bench_cycles,14628
 ebro_gdm_125,bench_sustained_from_ns,1.31366e+06
 ebro_gdm_125,bench_sustained_to_ns,1.43388e+06
