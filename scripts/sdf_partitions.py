@@ -82,6 +82,9 @@ def main():
     parser.add_argument("--partition-netlist", required=True)
     parser.add_argument("--cell", required=True, help="cell type of the partition")
     parser.add_argument("--out", required=True, help="folder for the joined files")
+    parser.add_argument("--async-first", default="",
+                        help="top-level instances (regular expression) that sample an asynchronous "
+                             "D by design: the first stages of the synchronizers")
     arguments = parser.parse_args()
 
     top_lines = open(arguments.top).read().split("\n")
@@ -122,6 +125,27 @@ def main():
             dropped.add(number)
     print(f"top: {len(instances)} {arguments.cell} cells taken out, {physical} wires into cells "
           f"without a netlist instance and {zero} port wires of no delay taken out")
+
+    # A synchronizer's first stage may see its D change at any time, which
+    # the next stage resolves. Its D checks come out, so that the model
+    # keeps its own limits of 0 there instead of turning the stage to X.
+    if arguments.async_first:
+        pattern = re.compile(arguments.async_first)
+        stages = 0
+        checks = 0
+        for start, end in cells(top_lines):
+            block = "\n".join(top_lines[start:end])
+            match = re.search(r"\(INSTANCE ([^)]*)\)", block)
+            if not match or not pattern.search(match.group(1).replace("\\", "")):
+                continue
+            stages += 1
+            for number in range(start, end):
+                if re.match(r"\s*\((SETUP|HOLD|SETUPHOLD) \((posedge|negedge) D\)", top_lines[number]):
+                    dropped.add(number)
+                    checks += 1
+        if stages == 0 or checks == 0:
+            sys.exit(f"sdf_partitions: no D check of an instance matching {arguments.async_first}")
+        print(f"top: {checks} D checks of {stages} synchronizer first stages taken out")
 
     top_out = f"{arguments.out}/top.sdf"
     with open(top_out, "w") as handle:
