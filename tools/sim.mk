@@ -359,12 +359,18 @@ $(TIMED_BENCH_DIR)/%.sv: tb/%.sv scripts/bench_period.py FORCE
 	@mkdir -p $(@D)
 	@$(call bench_period,$<,$@,$(TIMED_REG_OFFSET)) > $@.log 2>&1; status=$$?; cat $@.log; exit $$status
 
+# The first stages of the register port's two synchronizers (gdm_sync)
+# sample the other clock's level at any phase; their D checks would turn
+# them to X where the second stage resolves the level.
+TIMED_ASYNC_FIRST := ^u_reg_port\.u_sync_(request|reply)\.stage1[^a-zA-Z0-9_]
+
 define timed_join_rule
 $(TIMED_DIR)/sdf/$(1)/top.sdf: $(call timed_sources,$(1)) $(PROOF_NETLISTS) scripts/sdf_partitions.py
 	@mkdir -p $$(@D)
 	@rm -f $$(@D)/*.sdf
 	@python3 scripts/sdf_partitions.py --top $(call timed_top_sdf,$(1)) --partition $(call timed_core_sdf,$(1)) \
 	  --top-netlist $(PROOF_TOP_NETLIST) --partition-netlist $(PROOF_CORE_NETLIST) --cell gdm_core \
+	  --async-first '$(TIMED_ASYNC_FIRST)' \
 	  --out $$(@D) > $$(@D)/join.log 2>&1 || { cat $$(@D)/join.log; rm -f $$(@D)/*.sdf; exit 1; }
 	@sed 's/^/$(1): /' $$(@D)/join.log
 endef
