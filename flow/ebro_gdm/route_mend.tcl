@@ -105,6 +105,12 @@ utl::report "Late repair: [dict size $touched] nets routed again"
 global_route -end_incremental
 detailed_route -output_drc $report -droute_end_iter 64
 
+# The sign-off's antenna check marked 14 bin input nets on Metal5 at a
+# ratio of up to 237 against 200 (run signoff-ebro_gdm-17), which the
+# flow's own check passed, so the repair keeps 30% in hand.
+repair_antennas -ratio_margin 30
+detailed_route -output_drc $report -droute_end_iter 64
+
 # ----------------------------------------------------------------------------
 # Markers
 # ----------------------------------------------------------------------------
