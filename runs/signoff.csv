@@ -20,19 +20,19 @@ ebro_gdm_125,bench_cycles,14628
 ebro_gdm_125,bench_sustained_from_ns,1.31366e+06
 ebro_gdm_125,bench_sustained_to_ns,1.43388e+06
 ebro_gdm_125,bench_sweep_cycles,2048
-ebro_gdm_125,cell_area_um2,331687
+ebro_gdm_125,cell_area_um2,330901
 ebro_gdm_125,core_area_um2,5.2861e+06
 ebro_gdm_125,die_area_um2,5.2861e+06
 ebro_gdm_125,excepted_endpoints,1150
 ebro_gdm_125,exceptions,10
-ebro_gdm_125,hold_slack_ns,0.059917
+ebro_gdm_125,hold_slack_ns,0.030159
 ebro_gdm_125,max_delays_ns,58
 ebro_gdm_125,period_ns,8
-ebro_gdm_125,power_mw,78.5805
-ebro_gdm_125,setup_slack_ns,0.436792
+ebro_gdm_125,power_mw,68.725
+ebro_gdm_125,setup_slack_ns,0.174605
 ebro_gdm_125,synth_cells,12448
 ebro_gdm_125,timed_endpoints,26539
-ebro_gdm_125,wire_length_um,1.66162e+06
+ebro_gdm_125,wire_length_um,1.64255e+06
 gdm_core,bench_cycles,14628
 gdm_core,bench_sustained_from_ns,1.42526e+06
 gdm_core,bench_sustained_to_ns,1.55571e+06
