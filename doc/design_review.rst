@@ -392,12 +392,13 @@ W34     After the top level was rebuilt by    minor      Fixed. The hand-off ref
         took release 1.3's spares.tsv (28
         spares used), since only make
         signoff-layouts writes the list.
-W35     The top level's supply margins        minor      None. Every limit is met; the cause is    sign-off ir; make own-joined-grid;
-        thinned with the new placement: at               the placement at the west end of the      runs/release-2.0.rst, section 3
-        125 MHz its IR drop is 0.960%                    spine, where the bin inputs come in,
-        against 1.0% (0.885% in release                  with 27 input buffers and a clock
-        1.3), and the joined grid's VSS                  buffer of drive 16 of the bin ports'
-        drop at 125 C is 1.853% against 2%.              gated tree.
+W35     The top level's supply margins        minor      Closed in release 2.1: the bin input      signoff-ebro_gdm-18 and
+        thinned with the new placement: at               repeaters are spread over eight spine     signoff-ebro_gdm_125-4 (ir);
+        125 MHz its IR drop is 0.960%                    rows and the clk tree's drive-16 cells    make own-current-density;
+        against 1.0% (0.885% in release                  are drive 8. The IR drop at 125 MHz is    runs/release-2.1.rst, section 4
+        1.3), and the joined grid's VSS                  0.811% (115.2 MHz 0.747%), its worst
+        drop at 125 C is 1.853% against 2%.              point off the repeaters; the current
+                                                         density is in the release record.
 W36     The first top-level release runs      minor      Fixed for release 2.0: make views         make signoff from a clean clone (run
         of release 2.0 passed rebuilt on                 renewed the files, and the top level's    clean-signoff-2.0-1 failed rebuilt);
         release 1.3's mode SDC files,                    release runs were repeated. make signoff  signoff-ebro_gdm-16,
@@ -458,3 +459,53 @@ ebro_gdm 23    rtl/gdm_sync.sv:15, the         no change at the ports: from rele
 Bench runs are named by their plusargs, sign-off checks by their names in
 the ``signoff`` command, and the project's own scripts as in *Ebro-GDM
 design specification*, section 10.2.
+
+9. Weaknesses found in release 2.1
+==================================
+
+The work on release 2.1 found the weaknesses given in the following table,
+in the same form as section 7.
+
+======  ====================================  =========  ========================================  ====================================
+Case    Failing case                          Severity   Fix or reason for none                    Covered by
+======  ====================================  =========  ========================================  ====================================
+W38     The netlist BIST bench drives the     minor      None in the bench, which this release     proof-timed-bist-slow on the first
+        register port's inputs at the                    holds. The top level's reg_clk tree is    2.1 top level (failed, 1 violation)
+        reg_clk pin edge, where *Ebro-GDM                built as in release 2.0 (latest leaf      and on the release layout (passed)
+        integration notes*, section 3,                   2.99 ns), and the timed runs pass.
+        counts the inputs from the mean
+        register arrival. A top level whose
+        reg_clk tree was 0.39 ns faster put
+        a falling reg_req 233 ps before the
+        clock of u_reg_port.reg_rdata[8].
+W39     The timed runs turned the first       minor      Fixed: the D checks of the two first      make test-proofs; the sign-off's
+        stage of the register port's                     stages come out of the joined delay       crossings check
+        request synchronizer to X at a                   file (8 checks), so the model's limits
+        setup violation 12 ps short, which               of 0 act there. The crossing is judged
+        the second stage resolves in                     by the sign-off, not by the timed run.
+        silicon; release 2.0 passed by the
+        phase of its edges.
+W40     The change gates leave survivor       minor      None in the design. Loading an unchanged  make mutant-proofs (see section 8)
+        gdm_core 91 (the enable of a                     value changes nothing, so the mutant is
+        CORDIC sideband gate stuck at 1):                equal at the ports.
+        the bench cannot tell it.
+W41     Top-level timing margins thinned:     minor      None. The cause is written in the         sign-off slack and clocks;
+        setup +0.855 ns (1.117 in 2.0) on                release record: the 102 drive-16 cells    runs/release-2.1.rst, section 6
+        the alignment path and hold                      of the clk tree became drive 8 (W35),
+        +0.030 ns (0.060) at the register                which raised the skew from 0.379 to
+        port's write data inputs.                        0.46 ns; the reg_clk capture register
+                                                         stands 0.06 ns after the port
+                                                         registers' mean at the fast corner.
+W42     The partition's utilization is 53.0%  minor      None. The outline is held for the top     check_floorplan (43.2 to 54.0% at
+        at the held outline, over the 52% of             level and the pins; placement, routing    placement); sign-off placement and
+        the outline rule.                                and timing close with it.                 routing
+W43     The placement-stage power estimate    minor      None; trials are compared with release    runs/release-2.1.rst, section 3
+        (scripts/power_estimate.tcl) reads               2.0's database estimated the same way,
+        2% under the sign-off on the same                and every kept figure is the sign-off's.
+        database, gives cells that the
+        activity file does not name their
+        driver's or the timer's activity,
+        and ran 30 min without an end on
+        one top-level trial, which was
+        stopped.
+======  ====================================  =========  ========================================  ====================================

@@ -61,6 +61,13 @@ of height plus a 60 um logic strip, so H may not fall below 681.46 um. A
 smaller netlist keeps that height, and the utilization then falls below
 52%.
 
+From release 2.1 the outline is held at 1,391.04 x 733.32 um
+(``partition_outline`` in ``flow/common/regions.tcl``), so that the pins,
+the abstract and the top level's floorplan stay as they were. The change
+gates of release 2.1 add 461 cells. Its netlist has 2,315 flip-flops and
+271,993 um2 of cells (312,792 um2 with the allowance), and the utilization
+at the held outline is 53.0%.
+
 1.2 SRAM column
 ---------------
 
@@ -156,23 +163,31 @@ flip-flops each.
 1.7 Clock tree
 --------------
 
-The partition's tree is built from its ``clk`` pin with leaves of 8 pins
-at most, the kit's fanout limit. Each SRAM's ``A_CLK`` and ``A_BIST_CLK``
-are scheduled ahead of the registers that face the macro. The flow reads
-copies of the SRAMs' slow and fast Liberty views in which these pins carry
-a clock insertion delay of 1.15 ns and 0.48 ns, and the tree builder
-balances each pin that much early. Sign-off reads the kit's own views. The
-results on the extracted layout (run final-gdm_core-1) are given in the
-following table.
+The partition's tree is built from its ``clk`` pin. From release 2.1 its
+leaves drive 12 registers at most, the tree builder aims at a slew of
+0.20 ns at the registers' clock pins (0.12 to 0.15 ns at the typical
+corner, against the sign-off's 0.15 ns), and the tree is built of drive-2
+and drive-4 buffers and inverters. Up to release 2.0 the leaves drove 8
+pins at the library's slew of 84 ps, which took 613 cells on up to 25
+levels, with drive-8 and drive-16 cells as the delay ahead of the
+registers. The sign-off's fanout limit of 8 applies to the data nets.
 
-==============================  ================  ================
-Item                            Slow corner       Fast corner
-==============================  ================  ================
-mean register insertion delay   2.00 ns           0.88 ns
-register skew                   0.111 ns          0.046 ns
-SRAM clock lead                 1.09 to 1.12 ns   0.47 to 0.48 ns
-worst hold slack at an SRAM     +0.568 ns         +0.252 ns
-==============================  ================  ================
+Each SRAM's ``A_CLK`` and ``A_BIST_CLK`` are scheduled ahead of the
+registers that face the macro. The flow reads copies of the SRAMs' slow
+and fast Liberty views in which these pins carry a clock insertion delay
+of 1.15 ns and 0.48 ns, and the tree builder balances each pin that much
+early. Sign-off reads the kit's own views. The results on the extracted
+layout are given in the following table, for release 2.0 (run
+final-gdm_core-1) and release 2.1.
+
+==============================  ================  ================  ================  ================
+Item                            2.0 slow          2.0 fast          2.1 slow          2.1 fast
+==============================  ================  ================  ================  ================
+mean register insertion delay   2.00 ns           0.88 ns           2.02 ns           0.85 ns
+register skew                   0.111 ns          0.046 ns          0.231 ns          0.099 ns
+SRAM clock lead                 1.09 to 1.12 ns   0.47 to 0.48 ns   0.97 to 0.98 ns   0.41 ns
+worst hold slack at an SRAM     +0.568 ns         +0.252 ns         +0.560 ns         +0.231 ns
+==============================  ================  ================  ================  ================
 
 1.8 Spare cells
 ---------------
@@ -316,6 +331,15 @@ VSS     north   969.0, 1,938.3              1,810.0
 VSS     south   484.7, 1,453.7, 2,422.7     10.0
 ======  ======  ==========================  ====================
 
+From release 2.1 the repeaters that repair puts on the bin input buses
+are moved towards the spine's middle before detailed placement, each by
+its bit modulo 8 rows (``flow/ebro_gdm/spread_inputs.tcl``). In release
+2.0 they stood side by side in the spine's edge row at its west end, where
+the VSS taps are furthest, and that row's rail carried the top level's
+worst IR drop. The antenna repair after routing keeps 30% of the ratio in
+hand, since the sign-off's antenna check marked 14 of these nets that the
+flow's own check passed.
+
 2.5 Clock routes
 ----------------
 
@@ -347,7 +371,10 @@ come later, else in front of the four branch buffers, 12 um north of the
 root, which keeps the branches equal. The latency inside a partition is
 taken from its Liberty (``max_clock_tree_path``). Last, the frame SRAMs'
 clock pins get delay cells until they lead the mean register arrival by
-1.1 ns at the slow corner. Because the extracted top-level tree arrives
+1.1 ns at the slow corner. From release 2.1 the balance step first turns
+the ``clk`` tree's drive-16 cells into drive 8 (102 cells), since one of
+them at the spine's west end set the worst rail current density of
+release 2.0. The ``reg_clk`` tree keeps the tree builder's cells. Because the extracted top-level tree arrives
 about 0.15 ns later than on global routes, the partitions and the SRAM
 lead aim that much behind the top level's mean.
 

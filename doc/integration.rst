@@ -156,30 +156,30 @@ Supply enters at five taps per rail on TopMetal2. VDD has three taps on the
 north edge and two on the south edge, and VSS the other way round,
 staggered. Each tap is a 30 um pin on the block's 10 um TopMetal2 strap of
 its rail nearest the edge. The taps and their currents at the measured
-peak (the sustained run, 71.2 mW, run signoff-ebro_gdm-4), from the joined
-grid of both levels, are given in the following table.
+peak of release 2.1 (the sustained run, 63.35 mW, run signoff-ebro_gdm-18),
+from the joined grid of both levels, are given in the following table.
 
 ======  ======  ==================  ==========  ===========================
 Rail    Edge    Tap x (um)          Current     TopVia2 cuts needed at 1.25
                                                 x peak (per tap)
 ======  ======  ==================  ==========  ===========================
-VDD     north   484.7               9.15 mA     2
-VDD     north   1,453.7             12.92 mA    3
-VDD     north   2,422.7             9.14 mA     2
-VDD     south   969.0               14.04 mA    3
-VDD     south   1,938.3             14.07 mA    3
-VSS     north   969.0               11.87 mA    3
-VSS     north   1,938.3             12.25 mA    3
-VSS     south   484.7               6.78 mA     2
-VSS     south   1,453.7             21.66 mA    5
-VSS     south   2,422.7             6.77 mA     2
+VDD     north   484.7               8.14 mA     2
+VDD     north   1,453.7             11.57 mA    3
+VDD     north   2,422.7             8.07 mA     2
+VDD     south   969.0               12.54 mA    3
+VDD     south   1,938.3             12.53 mA    3
+VSS     north   969.0               10.58 mA    3
+VSS     north   1,938.3             10.90 mA    3
+VSS     south   484.7               6.04 mA     2
+VSS     south   1,453.7             19.32 mA    5
+VSS     south   2,422.7             6.02 mA     2
 ======  ======  ==================  ==========  ===========================
 
 The chip's grid must reach every tap with wires and vias sized for its
 current at 1.25 times the peak within 60% of the LEF's DC limit. On
-TopMetal2 (16 mA/um) the 21.66 mA tap needs about 2.9 um of strap width,
+TopMetal2 (16 mA/um) the 19.32 mA tap needs about 2.5 um of strap width,
 and the block's own straps behind it are 10 um wide. The block's static IR
-drop from the taps down is 0.36% on VDD and 0.85% on VSS at the peak,
+drop from the taps down is 0.33% on VDD and 0.78% on VSS at the peak,
 against 1.6% (2% at 1.25 times the peak). The drop of the chip's grid up to
 the taps comes on top of it.
 
@@ -384,6 +384,16 @@ Level               Clusters   Gates     Flip-   Ties   Used        Largest
 
 12. Releases and their masks
 ============================
+
+Release 2.1 recovers power at the same function, ports, pin places,
+outline, supply taps and timing budgets as release 2.0. Both levels are
+placed and routed anew, so every mask of both levels is new (runs
+mask-2.1-1 and mask-2.1-2), and a chip team that holds release 2.0 takes
+every view of section 2 again: the GDS, both abstracts, the Liberty views
+(their clock latencies and arcs changed), the netlists, the SPEF, SDF and
+SDC files and the spare cell lists. The behaviour at the ports is that of
+release 2.0 in every cycle, and the register ID stays 0x4744_4D01. The
+power and supply currents of section 13 are new.
 
 Release 2.0 is a base-layer revision of the top level. A chip team that
 holds release 1.3 changes the following.

@@ -158,4 +158,13 @@ power-slow-ebro_gdm_125-3  ebro_gdm    power, slow     --        --        --   
 signoff-ebro_gdm-16        ebro_gdm    release         +1.117    0         +0.060  --        0       331,687 + 186,361      release-2.0.rst
 signoff-ebro_gdm_125-3     ebro_gdm    release         +0.437    0         +0.060  --        0       331,687 + 186,361      release-2.0.rst
 mask-2.0-2                 gdm_core    mask compare    --        --        --      --        --      --                     release-2.0.rst
+power-t1-t5                gdm_core    clock tree      --        --        --      --        --      --                     release-2.1.rst
+power-t6-t12               gdm_core    GDS, power      --        --        --      --        --      --                     release-2.1.rst
+signoff-gdm_core-17        gdm_core    release         +1.094    0         +0.084  --        0       --                     release-2.1.rst
+signoff-gdm_core-19        gdm_core    release         +1.079    0         +0.080  --        0       302,551 + 393,385      release-2.1.rst
+signoff-gdm_core_125-4     gdm_core    release         +0.583    0         +0.080  --        0       302,551 + 393,385      release-2.1.rst
+drc-gdm_core-1             gdm_core    extra DRC       --        --        --      --        0       --                     release-2.1.rst
+signoff-ebro_gdm-17        ebro_gdm    release         --        --        --      --        --      --                     release-2.1.rst
+signoff-ebro_gdm-18        ebro_gdm    release         +0.855    0         +0.030  --        0       330,901 + 186,361      release-2.1.rst
+signoff-ebro_gdm_125-4     ebro_gdm    release         +0.175    0         +0.030  --        0       330,901 + 186,361      release-2.1.rst
 =========================  ==========  ==============  ========  ========  ======  ========  ======  =====================  ====================
