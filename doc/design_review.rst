@@ -414,7 +414,7 @@ W37     The top level's extra-rule DRC of     minor      Closed: drc-ebro_gdm-8 
         partition's GDS.                                 shapes whose whole shapes meet the rule.
 ======  ====================================  =========  ========================================  ====================================
 
-8. Mutant survivors of releases 1.2 to 2.0
+8. Mutant survivors of releases 1.2 to 2.1
 ===========================================
 
 The release runs of release 1.2 left the survivors given in the following
@@ -427,6 +427,15 @@ the top level's (runs signoff-ebro_gdm-15 and -16), whose own proof took ebro_gd
 as equal. Each is answered by a property proof with a bad case that fails.
 Survivors that release 1.1 had and that new tests now catch are given in
 *Ebro-GDM design specification*, section 10.3.
+
+The release runs of release 2.1 (signoff-gdm_core-19, signoff-gdm_core_125-4,
+signoff-ebro_gdm-18 and signoff-ebro_gdm_125-4) drew from the new RTL, so
+the numbers moved by one: the partition's survivors are 16, 100, 105, 107
+and 109 (release 2.0's 15, 99, 104, 106 and 108), and the top level's are
+10 and 24 (release 2.0's 10 and 23), each the same mutant as before. The
+partition's draw holds one new survivor, gdm_core 91, given last in the
+table. The sign-off proved the top level's mutant 19, the compare of a
+change gate stuck at 1, equal by itself.
 
 =============  ==============================  ==============================================  ==============================
 Survivor       Mutant                          Reason it stands                                Proof
@@ -454,6 +463,11 @@ ebro_gdm 23    rtl/gdm_sync.sv:15, the         no change at the ports: from rele
                stage never reset               first stage takes 0 before the core side is     host and both resets free)
                                                released (releases 1.2 and 1.3 needed the
                                                host's rule)
+gdm_core 91    rtl/gdm_change_gate.sv:24, the  loading an unchanged value changes nothing:     make mutant-proofs
+               enable of the sideband gate of  the stage-4 sideband register then loads        (cordic_mutant91)
+               CORDIC stage 4 stuck at 1       side[3] at every edge, and out_side and
+                                               out_phase match the unit's whenever out_valid
+                                               is high, where gdm_unwrap_fit takes them
 =============  ==============================  ==============================================  ==============================
 
 Bench runs are named by their plusargs, sign-off checks by their names in

@@ -55,8 +55,8 @@ spares      ``spares.tsv`` of each level: every spare cell      one for each lev
             or free)
 masks       ``changed_masks.txt`` and ``mask_layers.tsv`` of    one
             the partition: the layers that differ from the
-            partition's GDS of release 1.3 (none), with the
-            XOR of each
+            partition's GDS of release 2.0 (23 of 34), with
+            the XOR of each
 reports     setup and hold of every mode and corner, flat       as run
             timing through the hierarchy, static IR drop of
             each level and of the joined grid, current density
@@ -452,15 +452,17 @@ scan shift                    40% of 50    20.0 ns       20.0 ns
 ============================  ===========  ============  ============
 
 The power of the sustained workload and the supply current at both clocks
-are given in the following table. The slow corner is 1.08 V and 125 C,
-where leakage is highest. At the slow corner the top level's run gives its
-own cells and SRAMs and the partition's run is counted four times.
+are given in the following table, for release 2.1 (runs signoff-ebro_gdm-18
+and signoff-ebro_gdm_125-4, and the slow-corner power runs). The slow
+corner is 1.08 V and 125 C, where leakage is highest. At the slow corner
+the top level's run gives its own cells and SRAMs and the partition's run
+is counted four times. Release 2.0 drew 72.43 mW and 78.58 mW typical.
 
 ===================  ===================  ===================  ===================  ===================
 Clock                Typical power        Typical current      Slow-corner power    Slow-corner current
 ===================  ===================  ===================  ===================  ===================
-115.2 MHz            72.43 mW             60.4 mA at 1.20 V    59.99 mW             55.5 mA at 1.08 V
-125 MHz              78.58 mW             65.5 mA at 1.20 V    65.08 mW             60.3 mA at 1.08 V
+115.2 MHz            63.35 mW             52.8 mA at 1.20 V    52.71 mW             48.8 mA at 1.08 V
+125 MHz              68.73 mW             57.3 mA at 1.20 V    57.17 mW             52.9 mA at 1.08 V
 ===================  ===================  ===================  ===================  ===================
 
 The chip's supply must deliver the larger current of each clock with the
@@ -475,15 +477,16 @@ functional test at 8.000 ns. The sign-off times scan capture and BIST at
 8.000 ns at the slow corner, and the timed simulations of BIST, the reset
 and the shift pass at 8.000 ns at both corners. No part has been tested.
 
-The shortest ``clk`` period that the layouts meet at the slow corner with
-every margin is 7.5632 ns (132.2 MHz), set by the top level's alignment
-FIFO path from ``u_align.g_fifo[0].entry[0][8]`` to
-``u_align.g_fifo[3].entry[1][28]``. The partition alone meets 7.3452 ns
-(136.1 MHz), set by the CORDIC path from stage 3 to stage 4 of
-``y_stage[20]``. Both figures are computed from the worst setup paths of
-each mode and confirmed by a slack run at that period (runs fmax-ebro_gdm-2,
-+0.0008 ns at 7.564 ns, and fmax-gdm_core-1, +0.0008 ns at 7.346 ns on the
-same partition layout). They are datasheet figures, not a grade.
+The shortest ``clk`` period that the layouts of release 2.1 meet at the
+slow corner with every margin is 7.8254 ns (127.8 MHz), set by the top
+level's path from ``u_align.group_phase[96]`` to
+``u_bend.difference[3][31]``. The partition alone meets 7.4169 ns
+(134.8 MHz), set by the CORDIC path from stage 2 to stage 3 of
+``y_stage``. Both figures are computed from the worst setup paths of each
+mode (``runs/fmax.rst``), and the top level's is confirmed by a slack run at
+that period (run fmax-ebro_gdm-3, +0.0006 ns at 7.826 ns); the partition's
+was not run again. They are datasheet figures, not a grade. Release 2.0's
+layouts met 132.2 MHz.
 
 14. Delay files and timed simulation
 ====================================
@@ -503,17 +506,20 @@ functional input near the clock edge is not captured.
 15. Known limitations
 =====================
 
-The limitations known at release 2.0 are given in the following table.
+The limitations known at release 2.1 are given in the following table.
 
 ====================================  ==========================================================
 Item                                  Figure or cause
 ====================================  ==========================================================
-hold margin of the top level          +0.060 ns at the fast corner, at the bin inputs behind
-                                      the bin ports' gated clock tree (design review, W33)
-clock insertion delay                 4.77 ns against 5.1 ns, and the port registers within 0.23
+hold margin of the top level          +0.030 ns at the fast corner, at the register port's
+                                      write data inputs (design review, W41); +0.060 ns in
+                                      release 2.0
+setup margin at 125 MHz               +0.175 ns at the top level (+0.437 ns in release 2.0),
+                                      after the clk tree's drive-16 cells became drive 8 (W41)
+clock insertion delay                 4.66 ns against 5.1 ns, and the port registers within 0.24
                                       ns of their mean against 0.30 ns
-top level's IR drop                   0.960% against 1.0% at 125 MHz (0.884% at 115.2 MHz), at
-                                      the west end of the spine, where the bin inputs come in
+top level's IR drop                   0.811% against 1.0% at 125 MHz (0.747% at 115.2 MHz), off
+                                      the bin input repeaters since release 2.1 (W35)
 joined grid                           a resistive model with the LEF's resistances, raised to
                                       125 C for the slow case with the kit's coefficients and a
                                       handbook figure for the vias; in both cases the larger
@@ -528,21 +534,23 @@ timed simulation                      one corner per SDF file without derating; 
                                       faults, scan capture and functional traffic not timed; the
                                       flow's parasitics behind the SDF carry a tenth of the LEF's
                                       via resistance, so its delays are short; at 8.000 ns
-                                      ``reg_clk`` runs at six phases to ``clk``, 1.5 ns apart
+                                      ``reg_clk`` runs at six phases to ``clk``, 1.5 ns apart;
+                                      the D checks of the register port's two synchronizer
+                                      first stages are taken out (W39); the netlist BIST bench
+                                      drives the register port at the ``reg_clk`` pin edge, not
+                                      at the mean arrival of section 3 (W38)
 speed grade                           125 MHz from the sign-off's slow corner and the timed runs
                                       only; no part has been tested at either clock; Fmax is a
                                       projection confirmed by one slack run a level, without the
                                       other checks at that period
 DRC                                   metal fill and density are not run; the kit's extra rules
-                                      at the top level (``signoff/ebro_gdm_drc.toml``) run only
-                                      with the partition's signed-off run in the build folder,
-                                      which makes the partitions black boxes (passed on release
-                                      1.2, run drc-ebro_gdm-6); on release 2.0's layout that run
-                                      (drc-ebro_gdm-7) lost one of its six extra parts to memory
-                                      and is incomplete; without the
-                                      partition's run they mark 12,288 vertices of Metal1 pin
-                                      shapes 1 nm off grid inside the kit's SRAM layout (run
-                                      drc-ebro_gdm-2, ``make kit-macros``)
+                                      run in their own configurations (``signoff/gdm_core_drc.toml``,
+                                      ``signoff/ebro_gdm_drc.toml``), the top level's only with
+                                      the partition's signed-off run in the build folder, which
+                                      makes the partitions black boxes; without it they mark
+                                      12,288 vertices of Metal1 pin shapes 1 nm off grid inside
+                                      the kit's SRAM layout (run drc-ebro_gdm-2, ``make
+                                      kit-macros``)
 register port at a reset              the host holds ``reg_req`` low during the power-up reset,
                                       since two flip-flops of the port have no reset; a reset
                                       that arrives at a ``reg_clk`` edge is handled by the state
@@ -558,7 +566,10 @@ mutants                               survivors whose ports show no change, answ
                                       proofs (``make mutant-proofs``) that rest on rules of
                                       *Ebro-GDM interface*, section 2; the partition's early
                                       engine done, caught by the partition BIST bench, which a
-                                      release does not count
+                                      release does not count; a change gate's enable stuck at 1,
+                                      equal at the ports
+power                                 from a run of the bench's workload without cell delays,
+                                      so glitch power is not counted
 flow stages                           files that a hook reads other than by source (the
                                       partition's scan chain report at the top level), the
                                       flow's own scripts and platform files and variables set on
