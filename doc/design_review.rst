@@ -504,7 +504,7 @@ W40     The change gates leave survivor       minor      None in the design. Loa
         CORDIC sideband gate stuck at 1):                equal at the ports.
         the bench cannot tell it.
 W41     Top-level timing margins thinned:     minor      None. The cause is written in the         sign-off slack and clocks;
-        setup +0.855 ns (1.117 in 2.0) on                release record: the 102 drive-16 cells    runs/release-2.1.rst, section 6
+        setup +0.855 ns (1.117 in 2.0) on                release record: the 102 drive-16 cells    runs/release-2.1.rst, section 7
         the alignment path and hold                      of the clk tree became drive 8 (W35),
         +0.030 ns (0.060) at the register                which raised the skew from 0.379 to
         port's write data inputs.                        0.46 ns; the reg_clk capture register

@@ -234,5 +234,5 @@ P3    Top level clock tree, 3.11 mW   Delay cells before the top level's    Foll
                                       at the spine's west end
 ====  ==============================  ====================================  ==========================================
 
-P1 and P2 act four times, once in each partition. Section 1 of
-*Ebro-GDM release 2.1* gives what each fix gained.
+P1 and P2 act four times, once in each partition. *Release 2.1*,
+sections 2 and 6, gives what each fix gained.

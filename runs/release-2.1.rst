@@ -17,11 +17,12 @@ over the spine's rows and its tree holds no drive-16 cell, which answers
 W35. The bench (``tb/``), its vectors and the reference model are those of
 release 2.0, and the locked limits are unchanged.
 
-The figures below come from runs on the sources of commit d7fb8d3. Both
-levels were built with ``make signoff-layouts THREADS=8``. The power
-breakdown of release 2.0, from which every fix starts, is *Ebro-GDM power
-of release 2.0, by row* (``runs/power-2.1.rst``); its rows P1 to P3 are
-named below.
+The figures below come from runs on the sources of commits e9f3276 (top
+level) and c86e680 (partition); the commits after them change records,
+documents, proofs and the Fmax configuration. Both levels were built with
+``make signoff-layouts THREADS=8``. The power breakdown of release 2.0,
+from which every fix starts, is *Ebro-GDM power of release 2.0, by row*;
+its rows P1 to P3 are named below.
 
 2. Fixes
 ========
@@ -288,8 +289,8 @@ bench run time, top                  31.8 s            34.4 s            28.9 s 
 spares' reach, partition and spine   99.3, 94.6 um     99.6, 93.8 um     as 115.2 MHz      as 115.2 MHz
 SRAM clock lead, slow corner         1.09 to 1.13 ns   0.99 to 1.12 ns   as 115.2 MHz      as 115.2 MHz
 utilization, channels                51.61%, 24.96 um  51.79%, 24.96 um  as 115.2 MHz      as 115.2 MHz
-timed runs, violations               0                 0                 0, and at six     running at the time of this record
-                                                                         offsets
+timed runs, violations               0                 0                 0, and at six     0, and at six
+                                                                         offsets           offsets
 DRC and LVS (release runs)           clean             clean             clean             clean
 Fmax                                 132.2 MHz         127.8 MHz         as 115.2 MHz      as 115.2 MHz
 ===================================  ================  ================  ================  ================
@@ -313,3 +314,60 @@ that got worse and their causes are the following.
   edges.
 * Control mutants of the partition (15 of 20 against 16): the new draw
   holds survivor 91, which is equal at the ports (section 8).
+
+8. Extra-rule DRC of both releases
+==================================
+
+The kit's extra rules ran on both releases' layouts, each with the machine
+given to it (no other run of more than 2 GB beside it, the top level's at
+low priority beside the release runs), as given in the following table.
+
+==================  ==========  ============================================  ===========================
+Run                 Layout      Result                                        Time and memory
+==================  ==========  ============================================  ===========================
+drc-ebro_gdm-8      2.0 top     drc PASS, every part finished; 4 minimum-     1 h 7 min, 3.7 GB
+                                area markers, pieces of whole partition-
+                                edge shapes (``make edge-shapes``)
+drc-gdm_core-1      2.1         drc PASS, 0 markers                           25 min 33 s, 1.7 GB
+                    partition
+drc-ebro_gdm-9      2.1 top     @DRCTOP9@                                     @DRCTIME9@
+==================  ==========  ============================================  ===========================
+
+The antenna probe (``make antenna-probe``, the kit's antenna deck made
+stricter) gave @ANTENNA@.
+
+9. Checks and hand-off
+======================
+
+The own checks passed at both periods: flat timing, the clock tree and its
+rule, the current density of each level and of the joined grid, TopMetal2
+spacing, scan shift through all 11 chains, utilization and the spares. The
+test proofs passed at 115.2 MHz (14 min): BIST short and full, the fault
+runs, scan shift, the four-state reset run and the timed BIST, scan shift
+and reset runs at the slow and fast corners, with 0 timing violations. At
+8.000 ns: the test proofs passed (18 min 55 s), the timed BIST and reset runs
+also at ``reg_clk`` offsets of 0 to 7.5 ns in 1.5 ns steps (24 runs), with
+0 timing violations. ``make mutant-proofs`` @MUTANTPROOFS@.
+
+``make handoff`` gave @HANDOFF@.
+
+10. Not run, or left as listed
+==============================
+
+* The clean clone's ``make signoff-grades SIGNOFF_FLAGS=--release`` was
+  not run for release 2.1. A clean clone of commit 6c5b8ec ran ``.ci/run``
+  (11 steps passed, 24 min 27 s, at 4 and 6 threads).
+* Metal fill and the kit's density rules were not run, as in every
+  release.
+* The metal-only stage was not rehearsed again on the new partition, and
+  ``make eco-paths`` was not run; release 2.1 has no metal-only change.
+* Sizing recovery was not tried (section 3). The top level's own power did
+  not fall: P3's fixes served W35.
+* The power figures count no glitch power. The partition's Fmax was not
+  confirmed by a slack run of its own.
+* The CORDIC's first phase register of release 2.0 can start from a value
+  that release 2.1's cannot hold; without a reset at power-up the two
+  differ at ``out_phase`` (a counterexample of the equivalence runs), and
+  with one they match whenever ``out_valid`` is high.
+* No locked limit was found to misstate the requirements, and
+  ``signoff/pending`` is empty.
