@@ -838,6 +838,14 @@ Every pipeline stage and register bank is clock-gated through
 ``gdm_clock_gate``, whose test enable is ``scan_en``. The gates are open
 during shift, and in capture they follow their functional enables.
 
+Register groups whose value changes rarely while their stage loads often
+are gated through ``gdm_change_gate``, which opens only when the stage's
+enable is high and the group's input differs from the value that it holds.
+In the partition these are the bin sideband in each of its 14 pipeline
+stages, the held and summed tags and gratings, and the configuration
+command fields. Loading an equal value would leave the group as it is, so
+every register holds the same value in every cycle as with the plain gate.
+
 9.3 Memory BIST
 ---------------
 
