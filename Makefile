@@ -280,7 +280,7 @@ MUTANT_PROOFS := regs_request ref_held mbist_second mbist_done cfg_read_issued
 formal-mutants:
 	formal/mutants.sh $(FORMAL_DIR)/mutants
 
-mutant-proofs: mutant-proofs-bad mutant-proof-reg-port rtl-equivalence
+mutant-proofs: mutant-proofs-bad mutant-proof-reg-port rtl-equivalence change-gate-proofs
 	cd formal && sby -f -d ../$(FORMAL_DIR)/ref_held_reach ref_held.sby reach > /dev/null
 	grep -q '^PASS' $(FORMAL_DIR)/ref_held_reach/status
 	cd formal && sby -f -d ../$(FORMAL_DIR)/cfg_read_issued_reach cfg_read_issued.sby reach > /dev/null
@@ -334,6 +334,7 @@ help:
 	@echo "make eco-rehearsal    the metal-only change stage on a scratch copy of the partition"
 	@echo "make mutant-proofs    proofs of the mutants that change nothing at the ports, and their bad cases"
 	@echo "make rtl-equivalence  the units changed since release 2.0 against their release copies"
+	@echo "make change-gate-proofs the configuration registers and survivor gdm_core 91, with bad cases"
 	@echo "make mask-compare     the release GDS against release 1.1's base layers, layer by layer"
 	@echo "make mask-compare-bad the comparison on a moved cell and an added shape, which must fail"
 	@echo "make eco-paths        slack through every net of the metal-only change, on both layouts"

@@ -144,3 +144,32 @@ rtl-equivalence: rtl-equivalence-bad-copies
 	  echo "rtl-equivalence: $$file $$task failed, as it must ($$seconds s): $$(grep -o 'failed assertion.*' $$log | head -1)"; \
 	done
 	@echo "rtl-equivalence: $(words $(EQUIV_PASS) $(EQUIV_SBY_PASS)) runs proven, $(words $(EQUIV_UNITS) $(EQUIV_UNITS) $(EQUIV_SBY_FAIL)) bad cases failed"
+
+# ============================================================================
+# Change gates of release 2.1
+# ============================================================================
+# The configuration registers against their release 2.0 copy, with every
+# port compared in every cycle, and the sign-off's survivor gdm_core 91 (the
+# enable of CORDIC stage 4's sideband gate stuck at 1) against the CORDIC,
+# whose sideband and phase must match whenever out_valid is high. The
+# mutant and bad copies are made by formal/change_gate_mutants.sh, and each
+# bad case must fail.
+GATE_PROOF_DIR := build/formal-21
+GATE_PASS := core_regs_equiv:proof cordic_mutant91:proof cordic_mutant91:proof_scan_low
+GATE_FAIL := core_regs_equiv:bad_compare core_regs_equiv:bad_field \
+             cordic_mutant91:bad_side_always cordic_mutant91:bad_stuck_low
+
+.PHONY: change-gate-proofs
+change-gate-proofs:
+	@command -v sby > /dev/null || { echo "change gate proofs: sby is not installed"; exit 1; }
+	@formal/change_gate_mutants.sh $(GATE_PROOF_DIR)
+	@for run in $(GATE_PASS) $(GATE_FAIL); do \
+	  file=$${run%%:*}; task=$${run##*:}; \
+	  rm -rf $(GATE_PROOF_DIR)/$${file}_$$task; \
+	  (cd formal && timeout 900 sby -f -d ../$(GATE_PROOF_DIR)/$${file}_$$task $$file.sby $$task) \
+	    > $(GATE_PROOF_DIR)/$${file}_$$task.log 2>&1; \
+	  status=$$(head -1 $(GATE_PROOF_DIR)/$${file}_$$task/status 2>/dev/null); \
+	  case " $(GATE_PASS) " in *" $$run "*) want=PASS;; *) want=FAIL;; esac; \
+	  case "$$status" in $$want*) ;; *) echo "change gate proofs: $$run ended with '$$status', not $$want"; exit 1;; esac; \
+	  echo "change gate proofs: $$run $$want, as it must"; \
+	done
