@@ -58,8 +58,9 @@ gdm_core_regs command fields            46      0 (replaced)  idle
 
 The held bench passes all 11 tests on the new RTL (runs bench-2.1-1 and
 bench-2.1-2, the bench built as the sign-off builds it, on design.json's
-plusargs), and ``make rtl-equivalence`` proves
-each changed unit against its release 2.0 copy (section 5.3).
+plusargs), and ``make rtl-equivalence`` and
+``make change-gate-proofs`` prove each changed unit against its release
+2.0 copy (section 9).
 
 2.2 The partition's clock tree (P2)
 -----------------------------------
@@ -137,7 +138,7 @@ The held bench drives the register port's inputs at the ``reg_clk`` pin
 edge, so with the faster tree a falling ``reg_req`` reached
 ``u_reg_port.reg_rdata[8]`` 233 ps before its clock, inside its 326 ps
 setup window, and the timed BIST run at the slow corner failed with one
-timing check violation (section 5.3, W39). That build was replaced: the
+timing check violation (W38). That build was replaced: the
 tree builder chooses its cells as in release 2.0, and the balance step
 turns the ``clk`` tree's drive-16 cells into drive 8.
 
@@ -334,7 +335,7 @@ drc-ebro_gdm-9      2.1 top     @DRCTOP9@                                     @D
 ==================  ==========  ============================================  ===========================
 
 The antenna probe (``make antenna-probe``, the kit's antenna deck made
-stricter) gave @ANTENNA@.
+stricter) gave 0 markers at both levels over 31 rule categories, and its bad case was marked (14 markers).
 
 9. Checks and hand-off
 ======================
@@ -345,11 +346,22 @@ spacing, scan shift through all 11 chains, utilization and the spares. The
 test proofs passed at 115.2 MHz (14 min): BIST short and full, the fault
 runs, scan shift, the four-state reset run and the timed BIST, scan shift
 and reset runs at the slow and fast corners, with 0 timing violations. At
-8.000 ns: the test proofs passed (18 min 55 s), the timed BIST and reset runs
-also at ``reg_clk`` offsets of 0 to 7.5 ns in 1.5 ns steps (24 runs), with
-0 timing violations. ``make mutant-proofs`` @MUTANTPROOFS@.
+8.000 ns: the test proofs passed (18 min 55 s), the timed BIST and reset
+runs also at ``reg_clk`` offsets of 0 to 7.5 ns in 1.5 ns steps (24 runs),
+with 0 timing violations. ``make mutant-proofs`` passed (11 min 27 s): the
+five property proofs of the earlier survivors, the register port's proofs
+and ``make rtl-equivalence`` (12 runs proven, 16 bad cases failed). ``make
+change-gate-proofs``, now part of it, proves the configuration registers
+against their release 2.0 copy at every port in every cycle and survivor
+gdm_core 91 against the CORDIC whenever ``out_valid`` is high; its four bad
+cases fail (1 min 48 s).
 
-``make handoff`` gave @HANDOFF@.
+``make handoff`` gave 139 files from the four release runs in 7 min 43 s.
+Eighteen of them were confirmed equal to the files that the runs hashed.
+Against release 2.0's manifest 123 files differ and 16 are equal: the empty
+DRC marker files and their summaries, the SDC read logs and the spare cell
+lists, since the spares stand on the same grid and all are free. The
+manifest is ``runs/handoff-2.1.manifest.tsv``.
 
 10. Not run, or left as listed
 ==============================
