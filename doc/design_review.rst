@@ -499,10 +499,12 @@ W39     The timed runs turned the first       minor      Fixed: the D checks of 
         the second stage resolves in                     by the sign-off, not by the timed run.
         silicon; release 2.0 passed by the
         phase of its edges.
-W40     The change gates leave survivor       minor      None in the design. Loading an unchanged  make mutant-proofs (see section 8)
-        gdm_core 91 (the enable of a                     value changes nothing, so the mutant is
-        CORDIC sideband gate stuck at 1):                equal at the ports.
-        the bench cannot tell it.
+W40     The change gates leave survivor       minor      None in the design. Loading an unchanged  make change-gate-proofs (see section
+        gdm_core 91 (the enable of a                     value changes nothing: the mutant is      8)
+        CORDIC sideband gate stuck at 1):                equal at the ports whenever out_valid
+        the bench cannot tell it.                        is high. With scan_en high it loads an
+                                                         invalid stage's sideband, which reaches
+                                                         out_side while out_valid is low.
 W41     Top-level timing margins thinned:     minor      None. The cause is written in the         sign-off slack and clocks;
         setup +0.855 ns (1.117 in 2.0) on                release record: the 102 drive-16 cells    runs/release-2.1.rst, section 7
         the alignment path and hold                      of the clk tree became drive 8 (W35),
