@@ -524,11 +524,10 @@ W43     The placement-stage power estimate    minor      None; trials are compar
         and ran 30 min without an end on
         one top-level trial, which was
         stopped.
-W44     The change gate proofs share one  minor      None. Run one at a time; the CORDIC's     make change-gate-proofs
+W44     The change gate proofs share one      minor      None. Run one at a time; the CORDIC's     make change-gate-proofs
         folder (build/formal-21), so two                 proof is the yices k-induction, and a
-        runs at once clobber each other;                 single abc pdr run outside make also
-        the survivor proof rests on one                  proved it (526 s).
-        solver (z3 did not finish), and
-        its stage number is written in
-        two files.
+        runs at once clobber each other; the             single abc pdr run outside make also
+        survivor proof rests on one solver               proved it (526 s).
+        (z3 did not finish), and its stage
+        number is written in two files.
 ======  ====================================  =========  ========================================  ====================================
