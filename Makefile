@@ -236,14 +236,14 @@ kit-macros-bad:
 # extra rules, run after the partition's own sign-off, takes the partitions
 # as black boxes and keeps their metal near the top level's shapes; the
 # deck's report then holds minimum-area markers on kept pieces, which the
-# sign-off counts as the black boxes' own. Every such marker of Metal2 and
-# Metal4 must lie inside a partition and be a piece of a shape of the
+# sign-off counts as the black boxes' own. Every such marker of Metal2 to
+# Metal5 must lie inside a partition and be a piece of a shape of the
 # merged GDS that meets the rule's area. Run after 'signoff run
 # signoff/ebro_gdm_drc.toml --only drc --out $(DRC_BOXED_OUT)' with the
 # partition's signed-off run in build/signoff. The good case must pass and
 # the bad cases must fail.
 DRC_BOXED_OUT ?= build/signoff-drc-extra3-ebro_gdm
-EDGE_RULES     = --rule M2.d=10/0 --rule M4.d=50/0
+EDGE_RULES     = --rule M2.d=10/0 --rule M3.d=30/0 --rule M4.d=50/0 --rule M5.d=67/0
 
 .PHONY: edge-shapes edge-shapes-bad
 edge-shapes: edge-shapes-bad

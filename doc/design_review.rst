@@ -530,4 +530,10 @@ W44     The change gate proofs share one      minor      None. Run one at a time
         survivor proof rests on one solver               proved it (526 s).
         (z3 did not finish), and its stage
         number is written in two files.
+W45     make edge-shapes traced only the      minor      Fixed: the trace takes M2.d to M5.d, and  make edge-shapes on drc-
+        rules that it was given (M2.d and                it traced both markers. It still leaves   ebro_gdm-9
+        M4.d) and passed with 1 marker                   markers of rules that it is not given
+        counted, where the top level's run               out of its count.
+        of release 2.1 held a second one, on
+        M3.d.
 ======  ====================================  =========  ========================================  ====================================

@@ -167,4 +167,8 @@ drc-gdm_core-1             gdm_core    extra DRC       --        --        --   
 signoff-ebro_gdm-17        ebro_gdm    release         --        --        --      --        --      --                     release-2.1.rst
 signoff-ebro_gdm-18        ebro_gdm    release         +0.855    0         +0.030  --        0       330,901 + 186,361      release-2.1.rst
 signoff-ebro_gdm_125-4     ebro_gdm    release         +0.175    0         +0.030  --        0       330,901 + 186,361      release-2.1.rst
+mask-2.1-1                 gdm_core    mask compare    --        --        --      --        --      --                     release-2.1.rst
+mask-2.1-2                 ebro_gdm    mask compare    --        --        --      --        --      --                     release-2.1.rst
+fmax-ebro_gdm-3            ebro_gdm    slack           +0.001    0         +0.030  --        --      --                     release-2.1.rst
+drc-ebro_gdm-9             ebro_gdm    extra DRC       --        --        --      --        0       --                     release-2.1.rst
 =========================  ==========  ==============  ========  ========  ======  ========  ======  =====================  ====================

@@ -331,7 +331,9 @@ drc-ebro_gdm-8      2.0 top     drc PASS, every part finished; 4 minimum-     1 
                                 edge shapes (``make edge-shapes``)
 drc-gdm_core-1      2.1         drc PASS, 0 markers                           25 min 33 s, 1.7 GB
                     partition
-drc-ebro_gdm-9      2.1 top     @DRCTOP9@                                     @DRCTIME9@
+drc-ebro_gdm-9      2.1 top     drc PASS, every part finished; 2 minimum-     1 h 26 min at low priority,
+                                area markers (M2.d, M3.d), pieces of whole    3.8 GB
+                                partition-edge shapes (``make edge-shapes``)
 ==================  ==========  ============================================  ===========================
 
 The antenna probe (``make antenna-probe``, the kit's antenna deck made
@@ -363,6 +365,20 @@ DRC marker files and their summaries, the SDC read logs and the spare cell
 lists, since the spares stand on the same grid and all are free. The
 manifest is ``runs/handoff-2.1.manifest.tsv``.
 
+``make mask-compare`` against release 2.0's GDS (equality mode, so each
+differing layer is listed) found 23 of the partition's 34 layers different
+(run mask-2.1-1); equal are the SRAM and cell boundary layers, Metal3's
+pins and texts, TopVia1, TopMetal1 and the resistor marker layers. At the
+top level 29 of 40 layers differ (run mask-2.1-2); equal are TopVia2 and
+TopMetal2 with their pins and texts, TopMetal1's pins and texts, and the
+same boundary and marker layers. Every base layer is new at both levels.
+
+The metal-only stage was rehearsed again on the new partition (``make
+eco-rehearsal``, 15 s): the inverter pair of spare cluster c10 was put on
+``u_regs.bist_short`` and four nets were routed. The rehearsal's
+configuration (``signoff/gdm_core_eco.toml``) gave frozen, equiv, routing
+and lvs PASS@ECODRC@.
+
 10. Not run, or left as listed
 ==============================
 
@@ -371,8 +387,8 @@ manifest is ``runs/handoff-2.1.manifest.tsv``.
   (11 steps passed, 24 min 27 s, at 4 and 6 threads).
 * Metal fill and the kit's density rules were not run, as in every
   release.
-* The metal-only stage was not rehearsed again on the new partition, and
-  ``make eco-paths`` was not run; release 2.1 has no metal-only change.
+* ``make eco-paths`` was not run, and the rehearsal's timing was not
+  checked by the sign-off; release 2.1 has no metal-only change.
 * Sizing recovery was not tried (section 3). The top level's own power did
   not fall: P3's fixes served W35.
 * The power figures count no glitch power. The partition's Fmax was not
