@@ -383,8 +383,9 @@ and lvs PASS@ECODRC@.
 ==============================
 
 * The clean clone's ``make signoff-grades SIGNOFF_FLAGS=--release`` was
-  not run for release 2.1. A clean clone of commit 6c5b8ec ran ``.ci/run``
-  (11 steps passed, 24 min 27 s, at 4 and 6 threads).
+  not run for release 2.1. Clean clones ran ``.ci/run``: commit 6c5b8ec
+  (11 steps passed, 24 min 27 s, at 4 and 6 threads) and commit 5d8250b
+  (11 steps passed, 15 min 54 s, at the default 8 and 12 threads).
 * Metal fill and the kit's density rules were not run, as in every
   release.
 * ``make eco-paths`` was not run, and the rehearsal's timing was not
