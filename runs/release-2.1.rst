@@ -13,8 +13,8 @@ Release 2.1 recovers power at the same function, throughput, latency, ports
 and outline as release 2.0. The partition's RTL clocks registers that hold
 a rarely changing value only when a new value arrives, and both levels'
 clock trees are built anew. The top level's bin input repeaters are spread
-over the spine's rows and its tree holds no drive-16 cell, which answers
-W35. The bench (``tb/``), its vectors and the reference model are those of
+over the spine's rows and the drive-16 cells of its ``clk`` tree are
+drive 8, which answers W35. The bench (``tb/``), its vectors and the reference model are those of
 release 2.0, and the locked limits are unchanged.
 
 The figures below come from runs on the sources of commits e9f3276 (top
@@ -90,9 +90,13 @@ The repeaters that repair puts on the bin input buses stood side by side in
 one row at the spine's west end, and the worst IR drop of release 2.0 lay
 on that row's rail. ``flow/ebro_gdm/spread_inputs.tcl`` moves each of them
 towards the spine's middle by its bit, over eight rows, before detailed
-placement. The top level's tree is built of drive-8 cells at most, so no
-drive-16 cell stands on a Metal1 rail. Section 4 gives W35 before and
-after.
+placement. After the tree is built, the balance step turns the ``clk``
+tree's drive-16 cells (102) into drive 8 and balances the tree again, so
+no drive-16 cell of the ``clk`` tree stands on a Metal1 rail; the
+``reg_clk`` tree keeps the tree builder's cells. The antenna repair after
+routing keeps 30% of the ratio in hand, since the spread gave 14 bin input
+nets on Metal5 a ratio up to 237 against 200 in the sign-off's check.
+Section 4 gives W35 before and after.
 
 3. Trials and attempts not kept
 ===============================
