@@ -98,19 +98,17 @@ test          ``test_mode``, ``scan_en``,         ``clk``      south,    as the 
 ============  ==================================  ===========  ========  ======================  ==============
 
 The port registers sit within 300 ps of the mean register arrival, which is
-about 4.5 ns after the ``clk`` pin at the slow corner (run
-signoff-ebro_gdm-4) and at most 5.1 ns. The farthest from the mean is
-``u_stream_out.m_axis_tvalid``, 287 ps early at the slow corner, behind its
-own clock gate. The mean is that of all ``clk`` registers of both levels,
-which the partitions' registers behind the long trunks pull about 0.2 ns
-later than the top level's own. The latest port register,
-``g_bin[0].u_bin_port.input_valid``, is 83 ps late.
+about 4.4 ns after the ``clk`` pin at the slow corner (4.449 ns in run
+signoff-ebro_gdm-18 of release 2.1) and at most 5.1 ns. The farthest from
+the mean is ``u_stream_out.skid_head[0]``, 241 ps early at the slow
+corner. The mean is that of all ``clk`` registers of both levels.
 
-The hold margin at the bin inputs is the smallest of the block, +0.029 ns
-at the fast corner in every mode. Its path runs from ``s1_axis_tlast`` to
-``g_bin[1].u_bin_port.input_last``, whose clock comes through the bin
-port's input clock gate and its tree 0.243 ns after the register that the
-port delays refer to, against 0.223 ns of data path from the pin.
+The smallest hold margin of the block is +0.030 ns at the fast corner, on
+the register port's write data inputs (``reg_wdata[5]`` into
+``u_reg_port.access_wdata[5]``), whose capture register is clocked 0.06 ns
+after the mean arrival of the ``reg_clk`` port registers. The bin inputs
+had the smallest margin up to release 2.0 (+0.060 ns there).
+
 The chip's registers that face the block must be clocked at that mean
 arrival, which the Liberty views give as the latency of each port's clock.
 
