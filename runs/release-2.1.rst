@@ -381,7 +381,7 @@ The metal-only stage was rehearsed again on the new partition (``make
 eco-rehearsal``, 15 s): the inverter pair of spare cluster c10 was put on
 ``u_regs.bist_short`` and four nets were routed. The rehearsal's
 configuration (``signoff/gdm_core_eco.toml``) gave frozen, equiv, routing
-and lvs PASS@ECODRC@.
+and lvs PASS, and drc (with the extra rules) PASS in 1272 s.
 
 10. Not run, or left as listed
 ==============================
