@@ -42,8 +42,8 @@ Mode              ``clk``     ``reg_clk``  ``test_mode``  ``scan_en``  ``mbist_m
 
 The setup uncertainty is 3% of each period (0.260 ns at 8.680 ns, 1.2 ns at
 40 ns, 1.5 ns at 50 ns) and the hold uncertainty 50 ps. Cell and net delays
-are derated by 5%, early and late. Resets are never held by case analysis,
-so that their paths are timed in every mode.
+are derated by 5%, early and late. At the top level ``rst_n`` and
+``reg_rst_n`` are also held at 1 in ``scan_capture`` (section 7).
 
 3. Port environment
 ===================
@@ -202,14 +202,17 @@ register it clears within a core clock cycle.
 
 In test mode the synchronizers are bypassed, and the tester drives each
 reset straight to the registers of its domain, in step with that clock.
-Each reset is then a clocked input with 0 ns of input delay at the mean
-arrival of its clock, timed for setup, recovery, hold and removal like any
-other port, and the bound does not apply. The clocked arrival is needed
-because the partitions' models time ``rst_n`` by setup and hold against
-``clk``. From an input without a clocked arrival the timer counts their
-``rst_n`` pins as unconstrained endpoints in ``scan_shift`` and
-``scan_capture``, and a bound from a clocked input would count the mean
-clock latency against the one period.
+The bound does not apply there. In ``scan_shift`` each reset is a clocked
+input at the mean arrival of its clock with the scan ports' 40% of the
+period (20 ns), timed for setup, recovery, hold and removal like any other
+port. The clocked arrival is needed because the partitions' models time
+``rst_n`` by setup and hold against ``clk``. From an input without a
+clocked arrival the timer counts their ``rst_n`` pins as unconstrained
+endpoints, and a bound from a clocked input would count the mean clock
+latency against the one period. In ``scan_capture`` both resets are held
+at 1 by case analysis, so no reset path is timed in that mode. Capture
+runs with the resets inactive, and the reset paths are timed in
+``scan_shift``.
 
 The register port crosses between ``reg_clk`` and ``clk`` by a
 request and reply handshake of levels through two-flop synchronizers. The
@@ -238,6 +241,9 @@ case analysis on ``mbist_mode``                  top       held through a whole 
 and ``mbist``
 ``set_false_path -hold`` from the resets,        top       release is taken by the synchronizers
 ``func`` and ``mbist``
+case analysis on ``rst_n`` and ``reg_rst_n``,    top       capture runs with the resets inactive,
+``scan_capture``                                           and reset paths are timed in
+                                                           ``scan_shift``
 ``set_max_delay`` between ``clk`` and            top       handshake through synchronizers, with
 ``reg_clk``, both ways                                     held words
 ``set_false_path -hold`` between the clocks,     top       asynchronous clocks

@@ -136,12 +136,15 @@ boundary.
 * A core that joins takes the sweep tag of the lowest-numbered core in
   step, plus one if that core's bin count is 1,024 or more (it has not yet
   passed the boundary). With no core in step it takes the last tag issued
-  plus one. Cores that join in the same cycle take the same tag.
+  plus one. A tag is issued when bin 0 of a sweep is forwarded with it.
+  ``rst_n`` sets the last tag issued to 0, so the first sweep after it has
+  tag 1. Cores that join in the same cycle take the same tag.
 * TLAST on a bin other than bin 2,047 (early TLAST), or bin 2,047 without
   TLAST (missing TLAST), is a framing error. The bin is forwarded with
   ``bin_abort``, the core's error bit is set (register FRAMING) and the core
-  waits for the next TLAST. Only the damaged sweep, and for a missing TLAST
-  the one after it, is lost.
+  waits for the next TLAST. An early TLAST loses the damaged sweep, and
+  also the next one where the source starts a new sweep right after it. A
+  missing TLAST loses the damaged sweep and the next one.
 * The four streams may be skewed by up to 32 cycles against each other.
 
 The result FIFOs of the alignment hold four results per core. A group of
@@ -150,9 +153,9 @@ is oldest (by tag, then grating) is dropped, and the alignment drop bit of
 its core is set in register FRAMING (bits 11:8). Where several heads are
 equally old, each of them is dropped in the same cycle and each of their
 cores' bits is set. Two other losses leave these bits alone: a result that
-arrives at a full FIFO pushes out the FIFO's oldest entry, and once the
-intake has stopped with every core disabled, heads that can no longer meet
-their partners are flushed.
+arrives at a full FIFO pushes out the FIFO's oldest entry, and once every
+core is disabled and no bin has been forwarded for 64 cycles, heads that
+can no longer meet their partners are flushed.
 
 A core that is disabled while its FIFO holds results keeps them. Its heads
 still take part in the alignment, so they can be passed on or dropped, and
@@ -170,9 +173,10 @@ Number   Name          Acc   Content
 =======  ============  ====  ================================================
 0x00     ID            RO    0x4744_4D01
 0x01     CTRL          RW    bits 3:0 core enable (a 1 is refused for a core
-                             whose reference is not loaded, and the bit is
-                             cleared when the reference is marked not
-                             loaded); bit 8 BIST start (write 1, reads 0);
+                             whose reference is not loaded and for every
+                             core while BIST runs, and the bit is cleared
+                             when the reference is marked not loaded);
+                             bit 8 BIST start (write 1, reads 0, section 7);
                              bit 9 BIST short setting
 0x02     STATUS        RO    bits 3:0 reference loaded; bits 7:4 core in
                              step; bit 8 BIST busy; bit 9 BIST done; bit 10
@@ -185,11 +189,18 @@ Number   Name          Acc   Content
 0x05     FRAMES        RO    frames sent, modulo 2^32
 0x06     DROPS         RO    frames dropped (incomplete or overrun)
 0x08     CORE_ADDR     RW    bits 14:13 core, bits 12:0 address in its window;
-                             increments after every CORE_DATA access
+                             after every CORE_DATA access bits 12:0
+                             increment and wrap from 0x1FFF to 0x0000, and
+                             the core field stays
 0x09     CORE_DATA     RW    reads or writes the core location at CORE_ADDR;
                              the acknowledge waits for the partition
 other                  RO    reads 0, writes are ignored
 =======  ============  ====  ================================================
+
+Each frame that is not sent is counted once in DROPS: when its grating 127
+is passed on (section 3), or, if it never gets there, when a group of
+another tag is passed on or the BIST engine of the frame buffers starts
+(the last engine of a run, section 7).
 
 4.1 Register FRAMING
 --------------------
@@ -240,7 +251,25 @@ the next request only after ``reg_ack`` has fallen. The port takes a
 request only when ``reg_req`` has been low at a ``reg_clk`` edge since the
 last request that it took, so a request level that the host still holds
 after a reset is never carried out a second time. ``reg_rdata`` is 0 while
-``reg_ack`` is low. The outcome of a transfer that a reset meets is given
+``reg_ack`` is low.
+
+A request is taken at the first ``reg_clk`` edge at which ``reg_req`` is
+high, from the edge given in the following table. Edges are counted from
+the edge at which ``reg_ack`` fell (edge 0), or from the rise of a reset
+pin (the first edge after it is edge 1).
+
+==========================================  ==================================
+Event                                       First edge that takes a request
+==========================================  ==================================
+``reg_ack`` falls at edge 0                 edge 3
+``rst_n`` rises                             edge 3, or edge 4 when the pin
+                                            rises close to edge 1
+``reg_rst_n``, or both resets, rise         edge 5, or edge 6 when the pin
+                                            rises close to edge 1
+==========================================  ==================================
+
+The counts hold with ``reg_clk`` at 25 MHz or slower and ``clk`` at
+115.2 MHz or 125 MHz. The outcome of a transfer that a reset meets is given
 in *Ebro-GDM design specification*, section 6.3.
 
 6. Resets
@@ -258,8 +287,10 @@ synchronizer. The minimum assertion of either reset is 80 ns (two
   ended with ``reg_ack`` and ``reg_rdata`` 0, and a write may or may not
   have been done. An acknowledged request keeps ``reg_ack`` and
   ``reg_rdata`` until the host drops ``reg_req``, and is not carried out
-  again. A request made while the ``clk`` domain is in reset waits until it
-  is released.
+  again. A request that is not yet taken (section 5) when ``rst_n`` is
+  asserted, or that is made during the reset, waits until the ``clk``
+  domain is released. The edge at which the assertion arrives counts as
+  part of the reset or not, depending on the phase.
 * ``reg_rst_n`` alone clears the ``reg_clk`` side of the register port.
   ``reg_ack`` falls, an outstanding request is cancelled in the ``clk``
   domain and its reply is discarded. A write that has started may or may
@@ -283,9 +314,15 @@ first.
 
 BIST starts from ``mbist_mode`` (held high through a reset release: one
 full run) or from CTRL bit 8. A register start is accepted only when every
-core is disabled and the design has drained (no bin taken for 64 cycles,
-alignment and frame buffer empty, no frame being sent). Otherwise STATUS
-bit 11 is set. During BIST, CORE_DATA accesses wait until BIST ends;
-other registers are served. The engines run one after another (core 0 to
-3, then the frame buffers), one macro at a time. The end of BIST clears the
-history-valid flags and marks every reference as not loaded.
+core is disabled and the design has drained (no bin forwarded to a core for
+64 cycles, alignment and frame buffer empty, no frame being sent). Bins
+that a waiting or disabled core discards do not count, and the count starts
+at the release of ``rst_n``. The frame buffer counts as empty while it
+holds a partly written frame, and that frame is counted in DROPS (section
+4). A start is judged with the enables that its own write leaves, so it is
+refused when that write enables a core. A refused start sets STATUS bit 11.
+During BIST, CORE_DATA accesses wait until BIST ends; other registers are
+served. The engines run one after another (core 0 to 3, then the frame
+buffers), one macro at a time. Each partition's engine, when it ends,
+clears its core's history-valid flags and marks its reference not loaded,
+so STATUS bits 3:0 clear one core at a time during the run.

@@ -480,15 +480,16 @@ F-2 waits exactly six. The wait adds to the acknowledge of the access.
 ----------------------------------------------
 
 Each partition holds a 128-bit history-valid vector, one flag for each
-grating. It is cleared by ``rst_n``, by the end of BIST and when the core is
-enabled. The first result of a grating whose flag is clear seeds the history
-(section 3.5), sets the flag and is flagged as a seed in the output. A
-configuration write of history word 0 also sets the flag.
+grating. It is cleared by ``rst_n``, when the partition's BIST engine ends
+(section 9.3) and when the core is enabled. The first result of a grating
+whose flag is clear seeds the history (section 3.5), sets the flag and is
+flagged as a seed in the output. A configuration write of history word 0
+also sets the flag.
 
 Each partition also holds the mark that its reference is loaded
-(``CORE_CTRL`` bit 0). It is cleared by ``rst_n`` and by the end of BIST,
-and set only by the host. A core can be enabled only while its mark is set,
-and clearing the mark also clears the core's enable.
+(``CORE_CTRL`` bit 0). It is cleared by ``rst_n`` and when the partition's
+BIST engine ends, and set only by the host. A core can be enabled only
+while its mark is set, and clearing the mark also clears the core's enable.
 
 5.6 Frame buffers
 -----------------
@@ -653,16 +654,21 @@ With both resets asserted together, each port behaves as under its own
 reset, and a register request raised during the reset waits until both
 domains are released and the ``clk`` side is idle.
 
-A request is taken when the port's ``reg_clk`` side has started it (its
-state has left idle). ``reg_ack`` is the upper bit of that side's state,
-and ``reg_rdata`` is 0 from the moment ``reg_ack`` falls until the next
-reply, so a core reset that arrives at a clock edge ends a request whole.
+A request is taken at the ``reg_clk`` edge given in *Ebro-GDM interface*,
+section 5, where the port's ``reg_clk`` side leaves idle. ``reg_ack`` is
+the upper bit of that side's state, and ``reg_rdata`` is 0 from the moment
+``reg_ack`` falls until the next reply, so a core reset that arrives at a
+clock edge ends a request whole.
 Each reset affects a transfer as follows.
 
 * ``rst_n`` while a taken request is outstanding: ``reg_ack`` rises with
   ``reg_rdata`` 0 at the first ``reg_clk`` edge of the reset, and a write
   may or may not have been done. A read whose reply arrives in the same
   ``reg_clk`` cycle as the assertion can return a mix of its value and 0.
+* ``rst_n`` before the edge that takes a request: the request waits, and it
+  is carried out after the release on the register file in its reset
+  state. An assertion that arrives at that edge gives this outcome or the
+  one above, depending on the phase.
 * ``rst_n`` while ``reg_ack`` is high: the request level falls at once, and
   ``reg_ack`` and ``reg_rdata`` stay as they are until the host drops
   ``reg_req``. The access is not carried out again, and the register file
@@ -911,14 +917,17 @@ allows no access one cycle before and after ``A_BIST_EN`` changes.
 
 BIST starts from ``mbist_mode`` (held high through a reset release, one
 full run) or from ``CTRL`` bit 8. A register start is accepted only when
-every core is disabled and the design has drained (no bin taken for 64
-cycles, alignment and frame buffer empty, no frame being sent). Otherwise
-``STATUS`` bit 11 is set. During BIST the partitions' configuration ports
-are held off, so ``CORE_DATA`` accesses wait until BIST ends, and the other
-registers are served. The end of BIST clears the history-valid flags and
-marks every reference as not loaded, because the macros then hold the last
-March background. ``mbist_done`` and ``mbist_fail`` follow ``STATUS`` bits 9
-and 10, and ``BIST_FAIL`` gives the fault of each macro.
+every core is disabled and the design has drained (no bin forwarded to a
+core for 64 cycles, alignment and frame buffer empty, no frame being sent).
+Bins that a waiting or disabled core discards do not count, and the count
+starts at the release of ``rst_n``. A refused start sets ``STATUS`` bit 11.
+During BIST the partitions' configuration ports are held off, so
+``CORE_DATA`` accesses wait until BIST ends, and the other registers are
+served. Each partition's engine, when it ends, clears its core's
+history-valid flags and marks its reference not loaded, because the macros
+then hold the last March background. ``STATUS`` bits 3:0 therefore clear
+one core at a time during the run. ``mbist_done`` and ``mbist_fail`` follow
+``STATUS`` bits 9 and 10, and ``BIST_FAIL`` gives the fault of each macro.
 
 10. Sign-off
 ============
