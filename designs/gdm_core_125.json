@@ -70,6 +70,7 @@
       "+test=drops +seed=9",
       "+test=output +seed=10",
       "+test=regresets +seed=11",
+      "+test=handover +seed=12",
       "+test=faults +seed=8 +sram_fault0=u_core0.u_ref0.u_macro:coupling:33:0:rise:1:0:0 +sram_fault1=u_core1.u_ref1.u_macro:stuck:300:45:1 +sram_fault2=u_core2.u_ref0.u_macro:coupling:257:0:rise:1:0:0 +sram_fault3=u_core2.u_hist.u_macro:stuck:77:40:0 +sram_fault4=u_core3.u_hist.u_macro:coupling:200:13:rise:9:50:0 +sram_fault5=u_frame0.u_macro:coupling:131:2:rise:128:7:0 +sram_fault6=u_frame1.u_macro:stuck:255:63:1"
     ]
   },
