@@ -482,3 +482,40 @@ proof-timed-period-cases:
 	$(call expect_failure,offset-short-period,FAIL timing check violations, \
 	  $(MAKE) --no-print-directory proof-timed-offsets TIMED_DIR=$(TIMED_DIR) TIMED_OFFSET_DIR=$(CASES_DIR)/offsets \
 	  TIMED_REG_OFFSETS=1.5 TIMED_CORNERS=slow TIMED_OFFSET_PROOFS=bist TIMED_CLK_PERIOD=$(TIMED_SHORT_PERIOD))
+
+# ============================================================================
+# Testbench at another CORDIC iteration count
+# ============================================================================
+# One run of the top-level testbench on the RTL in four states, with the
+# testbench's SRAM models as in the sign-off's bench and the kit's clock
+# gate. The testbench reads the golden frames of the count, so it runs from
+# the project's root. BENCH_ITERATIONS=14 gives the release's count.
+BENCH_ITERATIONS ?= 10
+BENCH_ARGS       ?= +test=handover +seed=12
+BENCH_DIR        ?= build/bench-cordic$(BENCH_ITERATIONS)
+BENCH_WALL_S     ?= 600
+BENCH_FILES      := $(shell python3 -c 'import json, sys; \
+  print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(TOP_DESIGN) 2>/dev/null)
+
+.PHONY: bench-cordic10
+bench-cordic10:
+	@test -n "$(TOP_RTL)" && test -n "$(BENCH_FILES)" || { echo "$@: FAIL, no RTL or bench files in $(TOP_DESIGN)"; exit 1; }
+	@command -v $(POPPY) > /dev/null || { echo "$@: FAIL, $(POPPY) is not installed"; exit 1; }
+	@for file in $(XCHECK_CELLS) $(FAULT_SRAMS) $(TOP_RTL) $(BENCH_FILES); do \
+	  test -f $$file || { echo "$@: FAIL, no $$file"; exit 1; }; done
+	@mkdir -p $(BENCH_DIR)
+	@printf '%s\n' $(TOP_RTL) $(BENCH_FILES) > $(BENCH_DIR)/files.f
+	@start=$$(date +%s.%N); \
+	timeout $(BENCH_WALL_S) $(POPPY) sim -DFUNCTIONAL -nospecify --timescale 1ns/1ps $(addprefix -D,$(TOP_DEFINES)) \
+	  -DGDM_CORDIC_ITERATIONS=$(BENCH_ITERATIONS) --threads $(THREADS) --cache $(BENCH_DIR)/cache --top ebro_gdm_tb \
+	  -Itb $(XCHECK_CELLS) $(FAULT_SRAMS) -f $(BENCH_DIR)/files.f $(BENCH_ARGS) > $(BENCH_DIR)/sim.log 2>&1; status=$$?; \
+	seconds=$$(awk "BEGIN {printf \"%.1f\", $$(date +%s.%N) - $$start}"); \
+	summary=$$(grep -h '^test [a-z]*: [0-9]* checks, ' $(BENCH_DIR)/sim.log | tail -1); \
+	if [ $$status -eq 124 ]; then echo "$@: time-out after $(BENCH_WALL_S) s"; fi; \
+	if [ $$status -ne 0 ] || [ -z "$$summary" ] || ! grep -q '^BENCH PASS$$' $(BENCH_DIR)/sim.log \
+	   || grep -q 'BENCH FAIL\|golden vectors not found' $(BENCH_DIR)/sim.log \
+	   || ! grep -q '^test .* iterations $(BENCH_ITERATIONS)$$' $(BENCH_DIR)/sim.log; then \
+	  grep -h 'ERROR\|FAIL\|rror:\|watchdog\|golden vectors' $(BENCH_DIR)/sim.log | head -20; \
+	  echo "$@: FAIL after $$seconds s at $(BENCH_ITERATIONS) iterations, exit $$status, see $(BENCH_DIR)/sim.log"; \
+	  exit 1; fi; \
+	echo "$@: PASS in $$seconds s at $(BENCH_ITERATIONS) iterations, $$summary"
