@@ -537,3 +537,24 @@ W45     make edge-shapes traced only the      minor      Fixed: the trace takes 
         of release 2.1 held a second one, on
         M3.d.
 ======  ====================================  =========  ========================================  ====================================
+
+10. Weaknesses found in release 2.2
+===================================
+
+The work on release 2.2 found the weakness given in the following table,
+in the same form as section 7.
+
+======  ====================================  =========  ========================================  ====================================
+Case    Failing case                          Severity   Fix or reason for none                    Covered by
+======  ====================================  =========  ========================================  ====================================
+W46     A frame that completes while the      major      Fixed in the frame buffer: a complete     +test=handover +seed=12 (bench, both
+        previous frame's last reads are                  frame is committed in the cycle in which  sign-offs) and make bench-cordic10
+        still held back by the sink was                  its last word is written if the previous  at 10 and 14 iterations; the model's
+        dropped, although those reads ended              frame's last read has been made by then,  slow-sink tests
+        before its own first read was due. A             and is dropped otherwise (*Ebro-GDM
+        sink that took a frame within one                design specification*, section 5.6). The
+        sweep, with its last word 1 to 3                 latency of every frame sent is
+        cycles before the next frame was                 unchanged.
+        due, lost that frame and DROPS read
+        1.
+======  ====================================  =========  ========================================  ====================================

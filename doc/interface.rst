@@ -198,9 +198,11 @@ other                  RO    reads 0, writes are ignored
 =======  ============  ====  ================================================
 
 Each frame that is not sent is counted once in DROPS: when its grating 127
-is passed on (section 3), or, if it never gets there, when a group of
-another tag is passed on or the BIST engine of the frame buffers starts
-(the last engine of a run, section 7).
+is passed on (section 3), or one cycle later for a complete frame that
+finds the previous frame still being read (*Ebro-GDM design specification*,
+section 5.6). A frame that never gets to grating 127 is counted when a
+group of another tag is passed on or the BIST engine of the frame buffers
+starts (the last engine of a run, section 7).
 
 4.1 Register FRAMING
 --------------------

@@ -496,18 +496,20 @@ while its mark is set, and clearing the mark also clears the core's enable.
 
 The results of one sweep tag are written into one frame SRAM while the
 other is streamed out, so the two are never read and written at once. A
-frame is committed when all 128 gratings of its tag have arrived from all
-four cores. It is dropped, and counted in ``DROPS``, when it is incomplete
-or when no buffer is free because the sink has not yet taken the previous
-frame. A sink that takes each frame within one sweep (2,048 cycles) causes
-no drop.
+frame is complete when all 128 gratings of its tag have arrived from all
+four cores. It is committed in the cycle in which its last word is written
+if the previous frame's last read has been made by then, and its reads
+start in the next cycle. Otherwise it is dropped, as is every incomplete
+frame, and counted in ``DROPS``. A sink that takes each frame within one
+sweep (2,048 cycles) causes no drop, and a slower sink loses whole frames,
+never a word of a frame being sent.
 
-A committed frame is read out at once. While ``m_axis_tready`` is high, the
-first word of every frame that is sent leaves the same number of cycles
-after the last bin of its sweep at the ``sK_axis`` ports. This holds also
-when the last words of the previous frame leave in the cycles just before
-it, because the read credit of the stream output counts those words as
-leaving and does not hold back the first reads of the next frame.
+While ``m_axis_tready`` is high, the first word of every frame that is sent
+leaves the same number of cycles after the last bin of its sweep at the
+``sK_axis`` ports. This holds also when the last words of the previous
+frame leave in the cycles just before it, because the read credit of the
+stream output counts those words as leaving and does not hold back the
+first reads of the next frame.
 
 5.7 Macro clocks
 ----------------

@@ -52,21 +52,20 @@ module gdm_frame_buffer (
   // ==========================================================================
   // Frame assembly
   // ==========================================================================
-  // A run is the groups of one tag in a row. It commits when gratings 0 to
-  // 127 arrived in order, and every other run counts once as a drop.
+  // A run is the groups of one tag in a row. It is complete when gratings
+  // 0 to 127 arrived in order, and every other run counts once as a drop.
   logic       run_gclk;
   logic       run_valid;
   logic [7:0] run_tag;
   logic       run_order;
   logic [6:0] expected;
-  logic       fill_buffer;
 
   logic       same_run;
   logic       order_ok;
   logic       run_end;
   logic       interrupted;
-  logic       send_busy;
-  logic       commit;
+  logic       complete;
+  logic       late_drop;
   logic       abandon;
   logic       write_first;
 
@@ -74,7 +73,7 @@ module gdm_frame_buffer (
   assign interrupted = frame_valid && run_valid && !same_run;
   assign order_ok    = same_run ? (run_order && (frame_grating == expected)) : (frame_grating == 7'd0);
   assign run_end     = frame_valid && (frame_grating == 7'd127);
-  assign commit      = run_end && order_ok && !send_busy;
+  assign complete    = run_end && order_ok;
   assign write_first = frame_valid && order_ok;
 
   // a run cut short by a BIST start is dropped
@@ -88,14 +87,14 @@ module gdm_frame_buffer (
     if (abandon || interrupted) begin
       drops_now = 2'd1;
     end
-    if (run_end && !commit) begin
+    if ((run_end && !order_ok) || late_drop) begin
       drops_now = drops_now + 2'd1;
     end
   end
 
   gdm_clock_gate u_gate_drops (
     .clk         (clk),
-    .enable      (frame_valid | abandon | (|drops)),
+    .enable      (frame_valid | abandon | late_drop | (|drops)),
     .test_enable (test_enable),
     .gclk        (drops_gclk)
   );
@@ -117,11 +116,10 @@ module gdm_frame_buffer (
 
   always_ff @(posedge run_gclk or negedge rst_n) begin
     if (!rst_n) begin
-      run_valid   <= 1'b0;
-      run_tag     <= '0;
-      run_order   <= 1'b0;
-      expected    <= '0;
-      fill_buffer <= 1'b0;
+      run_valid <= 1'b0;
+      run_tag   <= '0;
+      run_order <= 1'b0;
+      expected  <= '0;
     end else if (abandon) begin
       run_valid <= 1'b0;
     end else begin
@@ -129,9 +127,6 @@ module gdm_frame_buffer (
       run_tag   <= frame_tag;
       run_order <= order_ok;
       expected  <= frame_grating + 7'd1;
-      if (commit) begin
-        fill_buffer <= !fill_buffer;
-      end
     end
   end
 
@@ -143,7 +138,8 @@ module gdm_frame_buffer (
   logic write_gclk;
   logic second_pending;
   logic second_buffer;
-  logic commit_pending;
+  logic complete_pending;
+  logic fill_buffer;
 
   gdm_clock_gate u_gate_write (
     .clk         (clk),
@@ -154,13 +150,13 @@ module gdm_frame_buffer (
 
   always_ff @(posedge write_gclk or negedge rst_n) begin
     if (!rst_n) begin
-      second_pending <= 1'b0;
-      second_buffer  <= 1'b0;
-      commit_pending <= 1'b0;
+      second_pending   <= 1'b0;
+      second_buffer    <= 1'b0;
+      complete_pending <= 1'b0;
     end else begin
-      second_pending <= write_first;
-      second_buffer  <= fill_buffer;
-      commit_pending <= commit;
+      second_pending   <= write_first;
+      second_buffer    <= fill_buffer;
+      complete_pending <= complete;
     end
   end
 
@@ -172,11 +168,18 @@ module gdm_frame_buffer (
   logic       send_buffer;
   logic [7:0] read_address;
   logic       read_now;
+  logic       last_read;
+  logic       send_due;
   logic       send_start;
 
-  // reads start after word 255 of the committed frame has been written
-  assign send_start = commit_pending && second_pending;
+  // A complete frame is due for its reads once its word 255 is written. It
+  // is committed only if the previous frame's last read is made by then, so
+  // that every frame sent keeps its latency, and it is dropped otherwise.
   assign read_now   = sending && read_allow;
+  assign last_read  = read_now && (read_address == 8'd255);
+  assign send_due   = complete_pending && second_pending;
+  assign send_start = send_due && (!sending || last_read);
+  assign late_drop  = send_due && !send_start;
 
   gdm_clock_gate u_gate_send (
     .clk         (clk),
@@ -189,13 +192,15 @@ module gdm_frame_buffer (
     if (!rst_n) begin
       sending      <= 1'b0;
       send_buffer  <= 1'b0;
+      fill_buffer  <= 1'b0;
       read_address <= '0;
     end else if (send_start) begin
       sending      <= 1'b1;
-      send_buffer  <= second_buffer;
+      send_buffer  <= fill_buffer;
+      fill_buffer  <= !fill_buffer;
       read_address <= '0;
     end else begin
-      sending      <= (read_address != 8'd255);
+      sending      <= !last_read;
       read_address <= read_address + 8'd1;
     end
   end
@@ -328,8 +333,6 @@ module gdm_frame_buffer (
   assign word_last     = flow_last[2];
   assign word_data     = capture[flow_buffer[2]];
 
-  assign send_busy = commit_pending || sending || flow_valid[0];
-
   // the buffer being filled is never the one being read
 `ifndef SYNTHESIS
   // verilator lint_off SYNCASYNCNET
@@ -337,7 +340,7 @@ module gdm_frame_buffer (
     else $error("frame buffer %0d written and read at once", send_buffer);
   // verilator lint_on SYNCASYNCNET
 `endif
-  assign idle      = !(second_pending || send_busy || (|flow_valid));
+  assign idle      = !(second_pending || complete_pending || sending || (|flow_valid));
 
   // ==========================================================================
   // BIST

@@ -252,6 +252,63 @@ def test_missing_tlast_loses_two_sweeps(committed):
 
 
 # ----------------------------------------------------------------------------
+# Slow sink
+# ----------------------------------------------------------------------------
+
+def held_run(references, streams, read_when):
+    """Each frame is being read until read_when(started) is true, where
+    started lists the tags whose grating 0 has arrived."""
+    design = model.EbroGdm()
+    design.frame_buffer.hold_reads = True
+    for core in range(model.CORES):
+        design.load_reference(core, references[core])
+        design.set_enable(core, True)
+    started = []
+    for inputs in model.stream_cycles(streams):
+        design.step(inputs)
+        tag = design.frame_buffer.tag
+        if tag is not None and tag not in started:
+            started.append(tag)
+        if design.frame_buffer.reading and read_when(design, started):
+            design.frame_buffer.frame_read()
+    return design
+
+
+def test_unread_frame_drops_later_ones(committed):
+    references, streams, frames = committed
+    design = held_run(references, streams, lambda design, started: False)
+    assert [tag for tag, _ in design.frames] == [1]
+    assert design.frame_buffer.dropped == 3
+    assert model.flatten_frames(design.frames) == frames[:model.FRAME_WORDS]
+
+
+def test_frames_read_within_a_sweep_are_all_sent(committed):
+    references, streams, frames = committed
+
+    # each frame read before the next one completes
+    def read_when(design, started):
+        return design.frames[-1][0] + 1 in started
+
+    design = held_run(references, streams, read_when)
+    assert model.flatten_frames(design.frames) == frames
+    assert design.frame_buffer.dropped == 0
+
+
+def test_late_read_loses_one_whole_frame(committed):
+    references, streams, frames = committed
+
+    # frame 1 read only after frame 2 has completed, later ones in time
+    def read_when(design, started):
+        return design.frames[-1][0] + (2 if len(design.frames) == 1 else 1) in started
+
+    design = held_run(references, streams, read_when)
+    assert [tag for tag, _ in design.frames] == [1, 3, 4]
+    assert design.frame_buffer.dropped == 1
+    words = model.FRAME_WORDS
+    assert model.flatten_frames(design.frames) == frames[:words] + frames[2 * words:]
+
+
+# ----------------------------------------------------------------------------
 # Alignment drop bits
 # ----------------------------------------------------------------------------
 
