@@ -108,7 +108,7 @@ set ::top_shift 0.15
 # sign-off's parasitics they arrived 0.30 ns later than on global routes.
 # The bin input registers of u_core1 then lay 0.35 ns after the mean of
 # both levels (run signoff-ebro_gdm-3). The partitions, which hold four
-# fifths of the registers, therefore aim 0.25 ns behind the top level's
+# fifths of the registers, therefore aim 0.40 ns behind the top level's
 # mean, which draws the mean of both levels towards those leaves.
 set ::partition_shift 0.40
 
