@@ -316,6 +316,7 @@ help:
 	@echo "                      equivalence of any netlist of a level with the RTL"
 	@echo "make early            early sign-off of the constraints of both levels"
 	@echo "make bench            the testbench runs of both levels"
+	@echo "make bench-cordic10   the handover test on the RTL at 10 CORDIC iterations (BENCH_ITERATIONS)"
 	@echo "make ci               the checks of every landing (the README's test command)"
 	@echo "make antenna-probe    the stricter antenna deck on both final GDS (not sign-off)"
 	@echo "make kit-macros       the kit's SRAMs of the merged GDS against the kit, after the extra DRC"

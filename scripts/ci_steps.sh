@@ -74,6 +74,9 @@ step bench-ebro_gdm signoff run signoff/ebro_gdm.toml --only "$BENCH_CHECKS" \
 # four-state reset simulation
 step xcheck make xcheck
 
+# handover test at 10 CORDIC iterations
+step bench-cordic10 make bench-cordic10 THREADS="$THREADS"
+
 # partition through global placement, with its floorplan check
 step flow-gdm_core make ci-gdm_core THREADS="$THREADS"
 
