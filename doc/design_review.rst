@@ -483,15 +483,18 @@ in the same form as section 7.
 ======  ====================================  =========  ========================================  ====================================
 Case    Failing case                          Severity   Fix or reason for none                    Covered by
 ======  ====================================  =========  ========================================  ====================================
-W38     The netlist BIST bench drives the     minor      None in the bench, which this release     proof-timed-bist-slow on the first
-        register port's inputs at the                    holds. The top level's reg_clk tree is    2.1 top level (failed, 1 violation)
-        reg_clk pin edge, where *Ebro-GDM                built as in release 2.0 (latest leaf      and on the release layout (passed)
-        integration notes*, section 3,                   2.99 ns), and the timed runs pass.
-        counts the inputs from the mean
-        register arrival. A top level whose
-        reg_clk tree was 0.39 ns faster put
-        a falling reg_req 233 ps before the
-        clock of u_reg_port.reg_rdata[8].
+W38     The netlist BIST bench drove the      minor      Fixed in release 2.2: the bench changes   make test-proofs (timed BIST runs);
+        register port's inputs at the                    the register inputs at the mean arrival   case timed-clock-report of make
+        reg_clk pin edge, where *Ebro-GDM                of reg_clk at the port's registers,       proof-timed-cases
+        integration notes*, section 3,                   which the timed runs take from the top
+        counts the inputs from the mean                  level's sign-off run of the same layout.
+        register arrival. A top level whose              Release 2.2's top level, whose reg_clk
+        reg_clk tree was 0.39 ns faster put              tree has its latest leaf at 1.68 ns,
+        a falling reg_req 233 ps before the              failed the timed BIST run at the fast
+        clock of u_reg_port.reg_rdata[8].                corner with the bench of release 2.1 (6
+                                                         setup violations). Release 2.1 held the
+                                                         bench and built its tree as release 2.0
+                                                         (2.99 ns).
 W39     The timed runs turned the first       minor      Fixed: the D checks of the two first      make test-proofs; the sign-off's
         stage of the register port's                     stages come out of the joined delay       crossings check
         request synchronizer to X at a                   file (8 checks), so the model's limits

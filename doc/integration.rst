@@ -535,8 +535,8 @@ timed simulation                      one corner per SDF file without derating; 
                                       ``reg_clk`` runs at six phases to ``clk``, 1.5 ns apart;
                                       the D checks of the register port's two synchronizer
                                       first stages are taken out (W39); the netlist BIST bench
-                                      drives the register port at the ``reg_clk`` pin edge, not
-                                      at the mean arrival of section 3 (W38)
+                                      drives the register port at the mean arrival of section 3
+                                      that the top level's sign-off run gives (W38)
 speed grade                           125 MHz from the sign-off's slow corner and the timed runs
                                       only; no part has been tested at either clock; Fmax is a
                                       projection confirmed by one slack run a level, without the
