@@ -385,11 +385,21 @@ proof-timed:
 	done; \
 	exit $$status
 
+# The BIST bench drives the register port at the mean arrival of reg_clk
+# at the port's registers, from which the budgets count, as the top level's
+# sign-off run of the same layout gives it at the corner.
+TIMED_CLOCK_REPORT        ?= build/signoff/ebro_gdm$(GRADE_SUFFIX)/report.json
+timed_signoff_corner_slow := slow_1p08V_125C
+timed_signoff_corner_fast := fast_1p32V_m40C
+timed_reg_input = $(shell python3 scripts/port_clock_mean.py $(TIMED_CLOCK_REPORT) $(timed_signoff_corner_$(1)) reg_clk)
+
 # The three runs of one corner, each in its own folder of that corner
 define timed_corner_rules
 proof-timed-bist-$(1): PROOF_DIR = $(TIMED_DIR)/$(1)
+proof-timed-bist-$(1): TIMED_REG_INPUT = $$(call timed_reg_input,$(1))
 proof-timed-bist-$(1): $(TIMED_DIR)/sdf/$(1)/top.sdf $(call timed_copy,$(BIST_TOP))
-	$$(call run_proof,bist-short,gdm_bist_netlist_tb,$$(PROOF_NETLISTS) $$(TIMED_BIST_BENCH),$$(BIST_ARGS),BIST check passed,$(1))
+	@test -n "$$(TIMED_REG_INPUT)" || { echo "bist-short: FAIL, no mean reg_clk arrival at the $(1) corner in $$(TIMED_CLOCK_REPORT)"; exit 1; }
+	$$(call run_proof,bist-short,gdm_bist_netlist_tb,$$(PROOF_NETLISTS) $$(TIMED_BIST_BENCH),$$(BIST_ARGS) +reg_input_ns=$$(TIMED_REG_INPUT),BIST check passed,$(1))
 	@grep -h '^engine\|^core[0-3]  \|^frames  \|^BIST .* setting:' $$(PROOF_DIR)/bist-short/sim.log
 
 proof-timed-scan-$(1): PROOF_DIR = $(TIMED_DIR)/$(1)
@@ -453,6 +463,12 @@ proof-timed-cases: $(TIMED_DIR)/sdf/fast/top.sdf $(if $(TIMED_CLK_PERIOD),proof-
 	@sed -i '0,/(INSTANCE [^)]/s/(INSTANCE \([^)]*\))/(INSTANCE \1_renamed)/' $(CASES_DIR)/annotation/sdf/fast/u_core2.sdf
 	$(call expect_failure,timed-annotation,FAIL 1 cells not found, \
 	  $(MAKE) --no-print-directory proof-timed-xcheck-fast TIMED_DIR=$(CASES_DIR)/annotation)
+	@mkdir -p $(CASES_DIR)/clock-report
+	@sed 's|port_skew/func/fast_1p32V_m40C/reg_clk|port_skew/func/fast_1p32V_m40C/reg_clk_renamed|' \
+	  $(TIMED_CLOCK_REPORT) > $(CASES_DIR)/clock-report/report.json
+	$(call expect_failure,timed-clock-report,no mean reg_clk arrival, \
+	  $(MAKE) --no-print-directory proof-timed-bist-fast TIMED_DIR=$(TIMED_DIR) PROOF_DIR=$(CASES_DIR)/clock-report \
+	  TIMED_CLOCK_REPORT=$(CASES_DIR)/clock-report/report.json)
 
 # Cases at another period: the copy of a bench whose clock constant was
 # edited, of one with a new delay in the old period and of one whose
