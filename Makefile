@@ -270,11 +270,13 @@ edge-shapes-bad:
 # under the rules of the Ebro-GDM design specification, section 10.3.
 # formal/mutants.sh writes a copy of each module with its mutant. Each proof
 # must pass, the reachability case of the reference store must reach an odd
-# bin, and each bad case, which drops the rule or asks for more, must fail.
+# bin, and each bad case, which drops the rule or asks for more, must fail,
+# as must the frame buffer's reach case, which asks for no difference with
+# the stream output idle.
 # The proof with the BIST sequencer takes 4 to 8 min, the others less than
 # 1 min each.
 FORMAL_DIR    := build/formal
-MUTANT_PROOFS := regs_request ref_held mbist_second mbist_done cfg_read_issued
+MUTANT_PROOFS := regs_request ref_held mbist_second mbist_done cfg_read_issued frame_idle
 
 .PHONY: mutant-proofs mutant-proofs-bad formal-mutants
 formal-mutants:
@@ -301,6 +303,9 @@ mutant-proofs-bad: formal-mutants mutant-proof-reg-port-bad
 	    echo "mutant-proofs-bad: $$proof without its rule did not fail"; exit 1; \
 	  fi; \
 	done
+	(cd formal && sby -f -d ../$(FORMAL_DIR)/frame_idle_reach frame_idle.sby reach > /dev/null); \
+	  grep -q '^FAIL' $(FORMAL_DIR)/frame_idle_reach/status || \
+	  { echo "mutant-proofs-bad: frame_idle reached no difference with the stream output idle"; exit 1; }
 	@echo "mutant-proofs-bad: every bad case failed as expected"
 
 # ============================================================================

@@ -30,9 +30,15 @@ sed -e 's/^module gdm_ref_store$/module gdm_ref_store_read/' \
     -e "s/^      cfg_read_issued <= cfg_issue \&\& !cfg_write;$/      cfg_read_issued <= cfg_issue \&\& 1'b1;/" \
     rtl/gdm_ref_store.sv > "$out"/gdm_ref_store_read.sv
 
+# frame buffer with the registers of its idle and its send start as extra
+# outputs, for the proof of the mutant that leaves the send out of idle
+sed -e 's/^module gdm_frame_buffer ($/module gdm_frame_buffer_probe (\n  output logic        probe_send_start,\n  output logic [5:0]  probe_idle_terms,/' \
+    -e 's/^endmodule$/  assign probe_send_start = send_start;\n  assign probe_idle_terms = {second_pending, complete_pending, sending, flow_valid};\nendmodule/' \
+    rtl/gdm_frame_buffer.sv > "$out"/gdm_frame_buffer_probe.sv
+
 # each copy must differ from its original
 for copy in gdm_core_regs_request:gdm_core_regs gdm_mbist_second:gdm_mbist gdm_mbist_done:gdm_mbist \
-            gdm_ref_store_read:gdm_ref_store; do
+            gdm_ref_store_read:gdm_ref_store gdm_frame_buffer_probe:gdm_frame_buffer; do
   if [ "$(diff "$out/${copy%%:*}.sv" "rtl/${copy##*:}.sv" | grep -c '^[<>]')" -lt 2 ]; then
     echo "mutants.sh: ${copy%%:*} was not changed"
     exit 1
