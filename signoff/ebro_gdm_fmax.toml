@@ -18,19 +18,19 @@ core_report = "build/signoff/gdm_core/report.json"
 [[mode]]
 name = "func"
 sdc  = ["constraints/ebro_gdm.sdc"]
-vars = { CLK_PERIOD_NS = "7.826" }
+vars = { CLK_PERIOD_NS = "7.955" }
 
 [[mode]]
 name = "scan_shift"
 sdc  = ["constraints/ebro_gdm.sdc"]
-vars = { CLK_PERIOD_NS = "7.826" }
+vars = { CLK_PERIOD_NS = "7.955" }
 
 [[mode]]
 name = "scan_capture"
 sdc  = ["constraints/ebro_gdm.sdc"]
-vars = { CLK_PERIOD_NS = "7.826" }
+vars = { CLK_PERIOD_NS = "7.955" }
 
 [[mode]]
 name = "mbist"
 sdc  = ["constraints/ebro_gdm.sdc"]
-vars = { CLK_PERIOD_NS = "7.826" }
+vars = { CLK_PERIOD_NS = "7.955" }
