@@ -245,11 +245,15 @@ kit-macros-bad:
 DRC_BOXED_OUT ?= build/signoff-drc-extra3-ebro_gdm
 EDGE_RULES     = --rule M2.d=10/0 --rule M3.d=30/0 --rule M4.d=50/0 --rule M5.d=67/0
 
+# The extra rules' deck as the run's command line names it, where the run
+# left no copy of it in its folder
+EDGE_DECK = $(shell sed -n 's/.* -r \([^ ]*\.drc\) .*/\1/p' $(DRC_BOXED_OUT)/drc/extra.log.cmd 2>/dev/null)
+
 .PHONY: edge-shapes edge-shapes-bad
 edge-shapes: edge-shapes-bad
 	$(PYTHON_EXE) scripts/edge_shapes.py build/ebro_gdm/final/ebro_gdm.gds --partition gdm_core \
 	  --markers $(or $(wildcard $(DRC_BOXED_OUT)/drc/*.lyrdb),$(DRC_BOXED_OUT)/drc/no-report.lyrdb) \
-	  --decks $(or $(wildcard $(DRC_BOXED_OUT)/drc/extra*.drc),$(DRC_BOXED_OUT)/drc/no-deck.drc) $(EDGE_RULES)
+	  --decks $(or $(wildcard $(DRC_BOXED_OUT)/drc/extra*.drc) $(EDGE_DECK),$(DRC_BOXED_OUT)/drc/no-deck.drc) $(EDGE_RULES)
 
 edge-shapes-bad:
 	@rm -rf build/edge-shapes/bad
