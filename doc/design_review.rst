@@ -414,7 +414,7 @@ W37     The top level's extra-rule DRC of     minor      Closed: drc-ebro_gdm-8 
         partition's GDS.                                 shapes whose whole shapes meet the rule.
 ======  ====================================  =========  ========================================  ====================================
 
-8. Mutant survivors of releases 1.2 to 2.1
+8. Mutant survivors of releases 1.2 to 2.2
 ===========================================
 
 The release runs of release 1.2 left the survivors given in the following
@@ -436,6 +436,12 @@ and 109 (release 2.0's 15, 99, 104, 106 and 108), and the top level's are
 partition's draw holds one new survivor, gdm_core 91, given last in the
 table. The sign-off proved the top level's mutant 19, the compare of a
 change gate stuck at 1, equal by itself.
+
+The release runs of release 2.2 (signoff-gdm_core-20, signoff-gdm_core_125-5,
+signoff-ebro_gdm-19 and signoff-ebro_gdm_125-5) left the partition's
+survivors of release 2.1, whose RTL is unchanged. The top level's draw, on
+the new frame buffer, holds 11 and 24 (release 2.1's 10 and 24) and one new
+survivor, ebro_gdm 9, given last in the table.
 
 =============  ==============================  ==============================================  ==============================
 Survivor       Mutant                          Reason it stands                                Proof
@@ -468,6 +474,11 @@ gdm_core 91    rtl/gdm_change_gate.sv:24, the  loading an unchanged value change
                CORDIC stage 4 stuck at 1       side[3] at every edge, and out_side and
                                                out_phase match the unit's whenever out_valid
                                                is high, where gdm_unwrap_fit takes them
+ebro_gdm 9     rtl/gdm_frame_buffer.sv:343,    with the stream output idle, idle differs only  make mutant-proofs
+               sending left out of idle        in the cycle after a send starts, two cycles    (frame_idle)
+                                               after grating 127, when fewer than 64 cycles
+                                               have passed since a bin was forwarded, so the
+                                               drain condition is false (W47)
 =============  ==============================  ==============================================  ==============================
 
 Bench runs are named by their plusargs, sign-off checks by their names in
@@ -544,7 +555,7 @@ W45     make edge-shapes traced only the      minor      Fixed: the trace takes 
 10. Weaknesses found in release 2.2
 ===================================
 
-The work on release 2.2 found the weakness given in the following table,
+The work on release 2.2 found the weaknesses given in the following table,
 in the same form as section 7.
 
 ======  ====================================  =========  ========================================  ====================================
@@ -560,4 +571,34 @@ W46     A frame that completes while the      major      Fixed in the frame buff
         cycles before the next frame was                 unchanged.
         due, lost that frame and DROPS read
         1.
+W47     The top level's draw holds survivor   minor      None in the design.                       make mutant-proofs (frame_idle, with
+        ebro_gdm 9, sending stuck at 0 in                formal/frame_idle.sby proves the          its bad and reach cases)
+        the frame buffer's idle. No bench                difference confined to that cycle. That
+        run can catch it: the mutant's idle              no bin has been forwarded for 64 cycles
+        differs only in the cycle after a                there rests on the fixed latency of
+        send starts, when the drain                      results, which the bench checks in every
+        condition is false.                              frame, and is not proven.
+W48     The rebuilt top level gives away      minor      None. The layout is release 2.1's flow    signoff-ebro_gdm-19 and signoff-
+        margin: setup +0.726 ns (release                 on the fixed netlist, with no setting     ebro_gdm_125-5
+        2.1: +0.855), on                                 changed, and its placement and trees
+        u_align.g_fifo[1].entry[0][9] to                 differ. Both margins meet the limits at
+        g_fifo[3].entry[2][42], and hold                 both grades.
+        +0.019 ns (+0.030), on
+        s1_axis_tdata[14] into
+        g_bin[1].u_bin_port.input_data[14],
+        clocked 0.11 ns after the mean at
+        the fast corner.
+W49     The sign-off's bench took 52.9 s      minor      None. The handover run adds about 7 s,    the bench check of each release run
+        (top level) and 55.3 s (partition)               most of it the reference load of the
+        in the release runs, over the 40 s               integration notes, and the release runs
+        beyond which the sign-off notes that             shared the machine with other runs.
+        gatesim and mutants slow down.
+        Release 2.1 took 34.4 s and 33.0 s.
+W50     The handover run measures the         minor      None. The output run holds the same       +test=handover +seed=12
+        latency on sweep 1 and holds every               latency for 22 frames, and the
+        later frame to it, so a change that              scoreboard compares every frame with its
+        moved every frame's latency alike                model.
+        would pass it. Only its first case
+        compares the frames with the golden
+        vectors, which hold five sweeps.
 ======  ====================================  =========  ========================================  ====================================

@@ -55,7 +55,7 @@ spares      ``spares.tsv`` of each level: every spare cell      one for each lev
             or free)
 masks       ``changed_masks.txt`` and ``mask_layers.tsv`` of    one
             the partition: the layers that differ from the
-            partition's GDS of release 2.0 (23 of 34), with
+            partition's GDS of release 2.1 (none of 34), with
             the XOR of each
 reports     setup and hold of every mode and corner, flat       as run
             timing through the hierarchy, static IR drop of
@@ -98,16 +98,17 @@ test          ``test_mode``, ``scan_en``,         ``clk``      south,    as the 
 ============  ==================================  ===========  ========  ======================  ==============
 
 The port registers sit within 300 ps of the mean register arrival, which is
-about 4.4 ns after the ``clk`` pin at the slow corner (4.449 ns in run
-signoff-ebro_gdm-18 of release 2.1) and at most 5.1 ns. The farthest from
-the mean is ``u_stream_out.skid_head[0]``, 241 ps early at the slow
+about 4.5 ns after the ``clk`` pin at the slow corner (4.511 ns in run
+signoff-ebro_gdm-19 of release 2.2) and at most 5.1 ns. The farthest from
+the mean is ``g_bin[2].u_bin_port.count[6]``, 170 ps early at the slow
 corner. The mean is that of all ``clk`` registers of both levels.
 
-The smallest hold margin of the block is +0.030 ns at the fast corner, on
-the register port's write data inputs (``reg_wdata[5]`` into
-``u_reg_port.access_wdata[5]``), whose capture register is clocked 0.06 ns
-after the mean arrival of the ``reg_clk`` port registers. The bin inputs
-had the smallest margin up to release 2.0 (+0.060 ns there).
+The smallest hold margin of the block is +0.019 ns at the fast corner, on
+the bin inputs (``s1_axis_tdata[14]`` into
+``g_bin[1].u_bin_port.input_data[14]``), whose capture register is clocked
+0.11 ns after the mean arrival of the ``clk`` port registers. The
+register port's write data inputs had the smallest margin in release 2.1
+(+0.030 ns there).
 
 The chip's registers that face the block must be clocked at that mean
 arrival, which the Liberty views give as the latency of each port's clock.
@@ -383,6 +384,22 @@ Level               Clusters   Gates     Flip-   Ties   Used        Largest
 12. Releases and their masks
 ============================
 
+Release 2.2 mends the frame buffer, which dropped the frame that followed
+one taken by the sink in the last cycles of its sweep (*Ebro-GDM design
+specification*, section 5.6). Its ports, pin places, outline, supply taps,
+timing budgets and frame latency are those of release 2.1. The top level is
+placed and routed again, so 29 of its 40 layers differ from release 2.1's
+and every base layer is new (run mask-2.2-2). A chip team that holds
+release 2.1 takes the top level's views of section 2 again: its GDS,
+abstract, Liberty views, netlist, SPEF, SDF and SDC files and spare cell
+list. The partition is unchanged. Its GDS equals release 2.1's on every
+layer (run mask-2.2-1), and its abstract, Liberty views, netlist and SDF
+are the same files as release 2.1's (``runs/handoff-2.2.manifest.tsv``).
+The register ID stays 0x4744_4D01. A release 2.2 part is told from a
+release 2.1 part by its mask set, and in the system by a frame that a sink
+taking each frame within one sweep receives where release 2.1 counted it in
+DROPS.
+
 Release 2.1 recovers power at the same function, ports, pin places,
 outline, supply taps and timing budgets as release 2.0. Both levels are
 placed and routed anew, so every mask of both levels is new (runs
@@ -450,17 +467,17 @@ scan shift                    40% of 50    20.0 ns       20.0 ns
 ============================  ===========  ============  ============
 
 The power of the sustained workload and the supply current at both clocks
-are given in the following table, for release 2.1 (runs signoff-ebro_gdm-18
-and signoff-ebro_gdm_125-4, and the slow-corner power runs). The slow
+are given in the following table, for release 2.2 (runs signoff-ebro_gdm-19
+and signoff-ebro_gdm_125-5, and the slow-corner power runs). The slow
 corner is 1.08 V and 125 C, where leakage is highest. At the slow corner
 the top level's run gives its own cells and SRAMs and the partition's run
-is counted four times. Release 2.0 drew 72.43 mW and 78.58 mW typical.
+is counted four times. Release 2.1 drew 63.35 mW and 68.73 mW typical.
 
 ===================  ===================  ===================  ===================  ===================
 Clock                Typical power        Typical current      Slow-corner power    Slow-corner current
 ===================  ===================  ===================  ===================  ===================
-115.2 MHz            63.35 mW             52.8 mA at 1.20 V    52.71 mW             48.8 mA at 1.08 V
-125 MHz              68.73 mW             57.3 mA at 1.20 V    57.17 mW             52.9 mA at 1.08 V
+115.2 MHz            63.39 mW             52.8 mA at 1.20 V    52.74 mW             48.8 mA at 1.08 V
+125 MHz              68.77 mW             57.3 mA at 1.20 V    57.21 mW             53.0 mA at 1.08 V
 ===================  ===================  ===================  ===================  ===================
 
 The chip's supply must deliver the larger current of each clock with the
@@ -475,16 +492,16 @@ functional test at 8.000 ns. The sign-off times scan capture and BIST at
 8.000 ns at the slow corner, and the timed simulations of BIST, the reset
 and the shift pass at 8.000 ns at both corners. No part has been tested.
 
-The shortest ``clk`` period that the layouts of release 2.1 meet at the
-slow corner with every margin is 7.8254 ns (127.8 MHz), set by the top
-level's path from ``u_align.group_phase[96]`` to
-``u_bend.difference[3][31]``. The partition alone meets 7.4169 ns
-(134.8 MHz), set by the CORDIC path from stage 2 to stage 3 of
-``y_stage``. Both figures are computed from the worst setup paths of each
-mode (``runs/fmax.rst``), and the top level's is confirmed by a slack run at
-that period (run fmax-ebro_gdm-3, +0.0006 ns at 7.826 ns); the partition's
-was not run again. They are datasheet figures, not a grade. Release 2.0's
-layouts met 132.2 MHz.
+The shortest ``clk`` period that the layouts of release 2.2 meet at the
+slow corner with every margin is 7.9542 ns (125.7 MHz), set by the top
+level's path from ``u_align.g_fifo[1].entry[0][9]`` to
+``u_align.g_fifo[3].entry[2][42]``. The partition alone meets 7.4169 ns
+(134.8 MHz), set by the CORDIC path from stage 2 to stage 3 of ``y_stage``.
+Both figures are computed from the worst setup paths of each mode
+(``runs/fmax.rst``), and the top level's is confirmed by a slack run at
+that period (run fmax-ebro_gdm-4, +0.0008 ns at 7.955 ns); the partition's
+was not run again. They are datasheet figures, not a grade. Release 2.1's
+layouts met 127.8 MHz.
 
 14. Delay files and timed simulation
 ====================================
@@ -504,19 +521,19 @@ functional input near the clock edge is not captured.
 15. Known limitations
 =====================
 
-The limitations known at release 2.1 are given in the following table.
+The limitations known at release 2.2 are given in the following table.
 
 ====================================  ==========================================================
 Item                                  Figure or cause
 ====================================  ==========================================================
-hold margin of the top level          +0.030 ns at the fast corner, at the register port's
-                                      write data inputs (design review, W41); +0.060 ns in
-                                      release 2.0
-setup margin at 125 MHz               +0.175 ns at the top level (+0.437 ns in release 2.0),
-                                      after the clk tree's drive-16 cells became drive 8 (W41)
-clock insertion delay                 4.66 ns against 5.1 ns, and the port registers within 0.24
+hold margin of the top level          +0.019 ns at the fast corner, at the bin inputs (design
+                                      review, W48); +0.030 ns in release 2.1
+setup margin at 125 MHz               +0.046 ns at the top level (+0.175 ns in release 2.1), on
+                                      an alignment path whose registers the new placement put
+                                      845 um apart (W48)
+clock insertion delay                 4.69 ns against 5.1 ns, and the port registers within 0.17
                                       ns of their mean against 0.30 ns
-top level's IR drop                   0.811% against 1.0% at 125 MHz (0.747% at 115.2 MHz), off
+top level's IR drop                   0.800% against 1.0% at 125 MHz (0.738% at 115.2 MHz), off
                                       the bin input repeaters since release 2.1 (W35)
 joined grid                           a resistive model with the LEF's resistances, raised to
                                       125 C for the slow case with the kit's coefficients and a

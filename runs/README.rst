@@ -171,4 +171,14 @@ mask-2.1-1                 gdm_core    mask compare    --        --        --   
 mask-2.1-2                 ebro_gdm    mask compare    --        --        --      --        --      --                     release-2.1.rst
 fmax-ebro_gdm-3            ebro_gdm    slack           +0.001    0         +0.030  --        --      --                     release-2.1.rst
 drc-ebro_gdm-9             ebro_gdm    extra DRC       --        --        --      --        0       --                     release-2.1.rst
+bench-2.2-1                ebro_gdm    bench           --        --        --      --        --      --                     release-2.2.rst
+bench-2.2-2                ebro_gdm    bench           --        --        --      --        --      --                     release-2.2.rst
+signoff-gdm_core-20        gdm_core    release         +1.079    0         +0.080  --        0       302,551 + 393,385      release-2.2.rst
+signoff-ebro_gdm-19        ebro_gdm    release         +0.726    0         +0.019  --        0       332,093 + 186,361      release-2.2.rst
+signoff-gdm_core_125-5     gdm_core    release         +0.583    0         +0.080  --        0       302,551 + 393,385      release-2.2.rst
+signoff-ebro_gdm_125-5     ebro_gdm    release         +0.046    0         +0.019  --        0       332,093 + 186,361      release-2.2.rst
+mask-2.2-1                 gdm_core    mask compare    --        --        --      --        --      --                     release-2.2.rst
+mask-2.2-2                 ebro_gdm    mask compare    --        --        --      --        --      --                     release-2.2.rst
+fmax-ebro_gdm-4            ebro_gdm    slack           +0.001    0         +0.019  --        --      --                     release-2.2.rst
+drc-ebro_gdm-10            ebro_gdm    extra DRC       --        --        --      --        0       --                     release-2.2.rst
 =========================  ==========  ==============  ========  ========  ======  ========  ======  =====================  ====================
