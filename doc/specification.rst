@@ -1052,10 +1052,10 @@ the longest wait of a write against the six cycles given there. The two
 survivors are a request carried out a second time while ``cfg_ack`` is high
 and a held write that waits two cycles too long.
 
-Seven further survivors change nothing at the ports under the rules of
+Nine further survivors change nothing at the ports under the rules of
 *Ebro-GDM interface*, section 2, or show only at a partition port that the
 top level reads under a condition that hides them. They are answered by
-six property proofs on copies of the modules that carry the mutants, run by
+eight property proofs on copies of the modules that carry the mutants, run by
 ``make mutant-proofs``. The proofs follow both phases of the clock with the
 clock gates' latches, start in reset, and let the inputs change only at a
 rising clock edge. Each has a bad case that drops its rule or asks for
@@ -1088,6 +1088,14 @@ Module              Mutant                       Rule                        Pro
                                                  after power-up; the host    ``reg_rst_n`` is not taken,   three properties
                                                  and both resets are free    and every output equals the
                                                  after it                    original's
+``gdm_cordic``      the enable of the stage-4    none: loading an unchanged  ``out_side`` and              equality in every cycle,
+                    sideband change gate stuck   value leaves the register   ``out_phase`` equal the       and the gate stuck at 0
+                    at 1                         as it is                    original's whenever
+                                                                             ``out_valid`` is high
+gdm_frame_buffer    ``sending`` left out of      BIST idle; the frame        with the stream output idle,  the same without the
+                    ``idle``                     buffer's registers as       ``idle`` differs only in the  stream output's idle, and
+                                                 outputs of a copy           cycle after a send starts     no difference reachable
+                                                                             (k-induction)
 ==================  ===========================  ==========================  ============================  ==========================
 
 The two mutants of ``gdm_ref_store`` that touch ``word_held`` differ from
