@@ -266,6 +266,10 @@ their extraction, and its DRC marker files, LVS extraction log and mask
 lists are those of the new runs. Every file of the top level differs but
 its spare list, its SDC read logs and its wells marker file.
 
+``.ci/run`` on a clean clone of commit d8aaae1, with an empty HOME, gave 12
+steps passed in 23 min 54 s, the handover test at 10 iterations among them;
+the antenna probe and the hand-off ran beside it for part of that time.
+
 ``make mask-compare`` in equality mode found the partition's GDS equal to
 release 2.1's on all 34 layers (run mask-2.2-1, 65 s). The reference is the
 partition of release 2.1 built again from its commit, whose delay files,
