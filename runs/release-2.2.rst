@@ -266,9 +266,11 @@ their extraction, and its DRC marker files, LVS extraction log and mask
 lists are those of the new runs. Every file of the top level differs but
 its spare list, its SDC read logs and its wells marker file.
 
-``.ci/run`` on a clean clone of commit d8aaae1, with an empty HOME, gave 12
-steps passed in 23 min 54 s, the handover test at 10 iterations among them;
-the antenna probe and the hand-off ran beside it for part of that time.
+``.ci/run`` on clean clones with an empty HOME gave 12 steps passed on
+commit d8aaae1 (23 min 54 s) and on commit 0b50eeb (22 min 51 s), the
+handover test at 10 iterations among them. The antenna probe ran beside
+both, and the hand-off beside the first, for part of that time, so both
+exceed the 20 minutes that CI aims at.
 
 ``make mask-compare`` in equality mode found the partition's GDS equal to
 release 2.1's on all 34 layers (run mask-2.2-1, 65 s). The reference is the
@@ -290,6 +292,10 @@ target first failed on this run, which left no copy of the deck in its
 folder, and now takes the deck that the run's command line names. The
 partition's extra-rule run (drc-gdm_core-1) stands, since its GDS is
 release 2.1's.
+
+The antenna probe (``make antenna-probe``, the kit's antenna deck made
+stricter, 2 threads) gave 0 markers at both levels over 31 rule categories,
+and its bad case was marked (14 markers; 30 min 53 s in all).
 
 ``scripts/fmax.py`` projects the shortest ``clk`` period from the release
 runs' setup reports (``runs/fmax.rst``): 7.9542 ns (125.7 MHz) for the top
