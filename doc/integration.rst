@@ -235,8 +235,9 @@ Step   Action                                              Check
 =====  ==================================================  ============================================
 
 During BIST, ``CORE_DATA`` accesses wait until the run ends, and the other
-registers are served. The end of BIST marks every reference as not loaded,
-because the SRAMs then hold the last test pattern.
+registers are served. Each partition's engine marks its core's reference
+not loaded when it ends, because the SRAMs then hold the last test pattern
+(*Ebro-GDM interface*, section 7).
 
 8. Register programming sequence
 ================================
